@@ -342,14 +342,19 @@ in the middle of a stream transfer or an APB access, and in any cycle of a
 transfer between the two clocks. The lengths above cover the synchronizers,
 every pipeline stage and the handshakes between the clocks.
 
-While core_rst_n is asserted and for at most 8 core_clk cycles after it is
-released, s_axis_tready and m_axis_tvalid are 0, so no beat is taken or offered,
-and every update in the block is lost. Afterwards the block is in LIVE with
+The synchronized core reset reaches the logic at most 4 core_clk cycles after
+core_rst_n falls. From that cycle until at most 8 core_clk cycles after
+core_rst_n rises, s_axis_tready and m_axis_tvalid are 0, so no beat is taken or
+offered, and every update in the block is lost, including any taken in the
+cycles before the reset reached the logic. Afterwards the block is in LIVE with
 nothing dirty. An APB access that needs the core (STATUS and the counters)
 completes with apb_pslverr while the core is in reset. Writes to the settings
 complete normally.
 
-While apb_rst_n is asserted, apb_pready is 0 and no access completes. The core
+The synchronized APB reset reaches the register file at most 4 apb_clk cycles
+after apb_rst_n falls. From that cycle until apb_rst_n has risen and the
+register file has left reset, apb_pready is 0 and no access completes. An
+access in progress when the reset reaches the register file is abandoned. The core
 goes on with the settings it has.
 
 After either reset ends, the register file sends all settings to the core

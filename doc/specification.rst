@@ -1,0 +1,202 @@
+Specification
+=============
+
+Qiqihar-CFM is the consumer-lag conflation merger of a market-data
+distribution NIC, one instance for each consumer port. It forwards normalized
+updates from a 256-bit AXI4-Stream to a 256-bit AXI4-Stream towards the
+consumer's DMA queue, and while that queue is backed up it folds the updates
+into one 256-bit last-value slot for each of 2,048 instruments. The block is
+implemented flat, as one sign-off level named ``cfm_top``, on ASAP7, with
+core_clk at 1.0625 GHz (941 ps). What is seen at the ports and in the
+registers is given in the Interface document, and how each unit is built in the
+Microarchitecture, Edge units and Registers and crossings documents.
+
+Units
+-----
+
+=================== =========================== ===============================================
+Unit                Module                      Content
+=================== =========================== ===============================================
+ingress             ``cfm_ingress``             west port registers, kind check, buffer write
+elastic buffer      ``cfm_elastic_buffer``      128 x 256 bits in four 128 x 64 register files,
+                                                read side, head register, occupancy
+dispatch            ``cfm_dispatch``            state machine, cut-over, drain arbitration,
+                                                episode registers, fence tokens
+merge buffer        ``cfm_merge_buffer``        in-flight tags (four for each bank), instrument
+                                                compare, dirty map of 2,048 flags
+slot bank (x 8)     ``cfm_slot_bank``           request register, four in-flight entries with
+                                                their merged values, port scheduler, merge,
+                                                two 256 x 128 SRAMs, clock gate
+dirty FIFO          ``cfm_dirty_fifo``          one 2048 x 39 SRAM, prefetch registers
+splice              ``cfm_splice``              fill level register, drain bus, egress queue,
+                                                east port registers and skid register
+registers           ``cfm_apb_regs``,           APB3 slave, settings, counters, handshake
+                    ``cfm_counters``,           crossings between apb_clk and core_clk
+                    ``cfm_cdc``
+clocking            ``cfm_clock_reset``         scan clock muxes, reset synchronizers
+=================== =========================== ===============================================
+
+SRAMs, clock gates, clock muxes and synchronizers are instantiated only inside
+their wrappers (``cfm_sram_256x128``, ``cfm_regfile_128x64``,
+``cfm_sram_2048x39``, ``cfm_clock_gate``, ``cfm_clock_mux``, ``cfm_sync``).
+
+Bank count
+----------
+
+The instrument's low bits select the bank. With eight banks each bank holds
+256 instruments in two 256 x 128 macros side by side, and with four banks 512
+instruments in four macros, two deep. Eight banks are planned. The bank count
+is chosen at the first synthesis as the one whose cell count lies nearest
+50,000, and the choice is recorded in the run records.
+
+Memories
+--------
+
+========================= ===== ============= ====================================
+Macro                     Count Size (um)     Role
+========================= ===== ============= ====================================
+``fakeregfile_128x64``    4     8.36 x 33.6   elastic buffer, one write and one
+                                              read port
+``fakeram_256x128``       16    16.72 x 84.0  slots, one read-or-write port
+``fakeram7_2048x39``      1     20.33 x 166.6 dirty FIFO, one read-or-write port
+========================= ===== ============= ====================================
+
+All three have only a typical Liberty view (218 ps clock to output, 50 ps setup
+and hold). Timing derates them by 10%, and every figure that rests on them is
+an estimate. The macro area is 26,983 um2.
+
+Clocks and modes
+----------------
+
+=========== ========= ============ =============================================
+Clock       Period    Source       Use
+=========== ========= ============ =============================================
+core_clk    941 ps    port         everything but the APB slave
+apb_clk     10 ns     port         APB slave, asynchronous to core_clk
+scan_clk    10 ns     port         every flip-flop in scan shift mode only
+=========== ========= ============ =============================================
+
+======= ========= ======= ===================================================
+Mode    scan_mode scan_en Clocks
+======= ========= ======= ===================================================
+func    0         0       core_clk and apb_clk, asynchronous groups
+shift   1         1       scan_clk through both clock muxes, clock gates
+                          enabled by their test input, SRAM enables held off
+======= ========= ======= ===================================================
+
+Each crossing between apb_clk and core_clk is a synchronizer or a bus held
+stable by a four-phase handshake. The asynchronous clock groups are declared
+with -allow_paths, and every crossing keeps a bound of one core_clk period by
+set_max_delay -ignore_clock_latency with set_false_path -hold on the same
+paths. No other exception is used on a crossing.
+
+Timing budget
+-------------
+
+Targets hold at SS (0.63 V, 100 C) with 5% on-chip variation on cells and
+nets, 10% on the macros, 30 ps setup uncertainty and 10 ps hold uncertainty.
+Hold is also closed at FF.
+
+=============================================== ==================================
+Path                                            Budget at SS
+=============================================== ==================================
+slot SRAM to merged entry register              941 + 40 (early SRAM clock) - 30
+                                                - 240 (access with derate) - 15
+                                                leaves about 696 ps for wire and
+                                                merge
+dispatch decision to bank request registers     one cycle from registers only,
+                                                with the fan-out to all banks
+ingress port to first register                  941 - 375 - 30 leaves about 536 ps
+east output register to port                    941 - 470 - 30 leaves about 441 ps
+queue fill level port to register               941 - 515 - 30 leaves about 396 ps
+APB ports                                       10 ns - 4 ns - 30 ps
+=============================================== ==================================
+
+The merge in a slot bank takes the SRAM read data and the entry's folded
+update (the fold of an update arriving in the same cycle is computed in
+parallel with the SRAM access), so one merge operator lies between the SRAM
+output and the entry register. Every path between dispatch and the banks
+starts and ends at a register, so the dispatch loop does not cross the die
+twice in one cycle.
+
+Clock plan and skew schedule
+----------------------------
+
+core_clk enters at the southwest corner and runs on an M6 and M7 trunk to a
+central tap in the band between the bank rows, from which balanced branches
+feed the banks and both edges. The farthest sinks, the macros of the
+north-east bank, lie about 350 um from the pin. At about 0.43 ps/um of
+repeated M6 and M7 wire plus the scan clock mux, a clock gate and a leaf
+buffer, they cannot be reached in less than about 230 ps at SS. The balanced
+arrival is therefore set from the far bank at about 300 ps, and no sink may
+arrive later than 345 ps, inside the 350 ps insertion limit. Buffers on leaf
+nets can only add delay, so an early group is built as its own ungated branch
+tapped off the trunk ahead of the clock gates.
+
+================================ ================ ===========================================
+Group                            Intended offset  Reason
+================================ ================ ===========================================
+slot SRAM clock pins             -40 ps           218 ps read plus the merge into the entry
+                                                  register
+elastic buffer read clock pins   -40 ps if needed read data into the head register
+dirty FIFO clock pin             -40 ps if needed prefetch read
+port registers                   0, within 25 ps  port budgets and the 80 ps port skew
+all other sinks                  0                balanced
+================================ ================ ===========================================
+
+No late group is planned. One is added only for a measured path and only
+where the insertion limit still holds. Hold is repaired after the offsets are
+built. The skew schedule, generated from the routed design, lists each group's
+intent and its post-route arrival at SS and FF. The SS arrival must lie within
+15 ps of intent and every offset within 120 ps of the balanced arrival.
+
+Floorplan
+---------
+
+The core is sized at 54% utilization, counting standard cells and macros, on a
+1.3:1 rectangle, wider than tall. The first estimate of about 8,000 um2 of
+cells and 27,000 um2 of macros gives a core of about 290 x 223 um. The outline
+is fixed from the synthesized area at RTL freeze.
+
+Data flows west to east. Every macro has all its signal pins on one long edge.
+The four register-file macros stand in a column against the west edge,
+mirrored so that their pins face east, and the ingress registers and the west
+pins use the spans above and below the column. The sixteen slot macros form
+two rows, banks 0 to 3 along the north edge and banks 4 to 7 along the south
+edge. Each bank is a facing pair, one macro mirrored, with an 18 um channel
+between them for the bank's merge logic, and the macros are oriented so that
+their clock pins face the central band. The band between the rows holds
+dispatch, the merge buffer, the dirty map and the live register. The dirty FIFO
+macro stands upright east of the bank rows with its pins facing east, and the
+splice and the egress registers lie between it and the east edge. Macros keep
+a 2 um halo, sit on the manufacturing grid, and leave no row under 14 um beside
+them. Narrower gaps get placement blockages.
+
+======================================== ==========
+Across the core, west to east            Width (um)
+======================================== ==========
+register-file column with halo           10.4
+rows at the register-file pins           14
+four banks of 16.72 + 18 + 16.72, halos  221.8
+dirty FIFO with halo                     24.3
+splice and egress rows                   14
+total, against a core of about 290       284.5
+======================================== ==========
+
+North to south, the two bank rows of 84 um each and their halos leave a band
+of about 51 um. The power grid has M1 and M2 rails, M5 and M6 straps with
+macro grids over the SRAM pins, and an M8 and M9 mesh fed from block pins.
+Signals route on M2 to M7.
+
+Power
+-----
+
+Static IR drop must stay within 3% of the supply on each rail. For the IR
+analysis the macros count 3 mW for each 256 x 128, 2 mW for the 2048 x 39 and
+1 mW for each 128 x 64, on top of the cell power from the workload run.
+
+Size and flavors
+----------------
+
+Hold buffers stay under 10% of the standard-cell area and SLVT cells under 35%
+of the cells. LVT is the main flavor.
