@@ -1,0 +1,25 @@
+module cfm_regfile_128x64 (
+  input  logic        wclk,
+  input  logic        rclk,
+  input  logic        test_hold,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  fakeregfile_128x64 u_macro (
+    .wclk     (wclk),
+    .wen_in   (wen & ~test_hold),
+    .waddr_in (waddr),
+    .wdata_in (wdata),
+    .wmask_in ({64{1'b1}}),
+    .rclk     (rclk),
+    .ren_in   (ren & ~test_hold),
+    .raddr_in (raddr),
+    .rdata_out(rdata)
+  );
+
+endmodule
