@@ -127,9 +127,13 @@ volume       S.volume + U.volume, modulo 2^32
 
 Sequence numbers are compared as 48-bit serial numbers: A is newer than B when
 (A - B) modulo 2^48 lies between 1 and 2^47 - 1. When the difference is exactly
-2^47 neither is newer and S.sequence is kept. The merge is associative, so
-updates can be folded together in any grouping before they reach the slot; the
-result is always the fold in arrival order.
+2^47 neither is newer and S.sequence is kept. The merge is associative while
+the sequences of one run lie within 2^46 of each other, so updates can be
+folded together in any grouping before they reach the slot, and the result is
+the fold in arrival order. Beyond that the serial comparison is not transitive
+(0, then 2^47 - 1, then 2^47 + 1 gives 2^47 + 1 in order but 0 when the last
+two are folded first), and the sequence kept in the slot is then undefined
+between the candidates.
 
 Conflated records
 ~~~~~~~~~~~~~~~~~
