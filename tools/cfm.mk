@@ -1,0 +1,40 @@
+# tool bindings of the flow: synthesis is gatesyn, the router laypnr and
+# equivalence checking eqcheck; flow/flow.mk uses only the names below
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOOL_THREADS = 8
+
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB = $(ASAP7_DIR)/lib/NLDM
+CELL_GROUPS = AO_%VT_SS_nldm_211120.lib.gz INVBUF_%VT_SS_nldm_220122.lib.gz OA_%VT_SS_nldm_211120.lib.gz \
+  SEQ_%VT_SS_nldm_220123.lib SIMPLE_%VT_SS_nldm_211120.lib.gz
+MACRO_NAMES = fakeregfile_128x64 fakeram_256x128 fakeram7_2048x39
+
+# synthesis: SS, LVT first as the main flavor, SLVT allowed, macros last
+SYNTH_LIBS = $(foreach vt,L SL,$(addprefix $(ASAP7_LIB)/asap7sc7p5t_,$(subst %,$(vt),$(CELL_GROUPS)))) \
+  $(foreach macro,$(MACRO_NAMES),$(ASAP7_LIB)/$(macro).lib)
+SYNTH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,$(MACRO_NAMES),$(ASAP7_DIR)/lef/$(macro).lef)
+
+# DFFHQx4 has no scan twin
+SYNTH_DONT_USE = DFFHQx4_ASAP7_75t_*
+
+# $(call synth_run,top,rtl files,sdc,output folder)
+SYNTH_TOOL_FILES = $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/synth.sh $(TOOLS_DIR)/cfm.mk
+synth_run = SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
+  SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' \
+  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS=$(TOOL_THREADS) \
+  $(TOOLS_DIR)/synth.sh '$(4)'
+
+# the router runs the stock flow's stages
+ROUTER_EXE = /usr/local/bin/laypnr
+ROUTER_VARS = OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(TOOL_THREADS)
+
+# $(call router_sdc_check,log file) fails where the SDC named nothing
+router_sdc_check = $(TOOLS_DIR)/sdc_check.sh '$(1)'
+
+# $(call equivalence_run,top,rtl files,netlist,synthesis stages,work folder)
+EQUIVALENCE_TOOL_FILES = $(TOOLS_DIR)/eqcheck.sh $(TOOLS_DIR)/cfm.mk
+equivalence_run = EQ_TOP='$(1)' EQ_RTL='$(2)' EQ_NETLIST='$(3)' EQ_HINTS='$(4)' EQ_LIBS='$(SYNTH_LIBS)' \
+  EQ_THREADS=$(TOOL_THREADS) $(TOOLS_DIR)/eqcheck.sh '$(5)'
