@@ -1,0 +1,51 @@
+export DESIGN_NAME = cfm_top
+export DESIGN_NICKNAME = cfm_top
+export PLATFORM = asap7
+
+CFM_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CFM_ROOT := $(abspath $(CFM_FLOW)/..)
+CFM_SYNTH ?= $(CFM_ROOT)/build/synth
+
+# libraries
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+CFM_MACROS = fakeregfile_128x64 fakeram_256x128 fakeram7_2048x39
+export ADDITIONAL_LEFS = $(foreach macro,$(CFM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(CFM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(CFM_SYNTH)/cfm_top.v
+export SDC_FILE = $(CFM_SYNTH)/cfm_top.sdc
+
+# floorplan
+export CFM_UTILIZATION = 54
+export CFM_ASPECT_RATIO = 1.3
+export CFM_CORE_MARGIN = 1.08
+export CFM_MACRO_HALO = 2
+export CFM_MIN_ROW_WIDTH = 14
+export CFM_CHANNEL_ROWS = 14
+export PRE_FLOORPLAN_TCL = $(CFM_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(CFM_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(CFM_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO = $(CFM_MACRO_HALO) $(CFM_MACRO_HALO)
+export MACRO_ROWS_HALO_X = $(CFM_MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(CFM_MACRO_HALO)
+export TAPCELL_TCL = $(CFM_FLOW)/tapcell.tcl
+export PDN_TCL = $(CFM_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(CFM_FLOW)/pdn_check.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(CFM_FLOW)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_DENSITY = 0.56
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(CFM_FLOW)/place_check.tcl
+export POST_DETAIL_PLACE_TCL = $(CFM_FLOW)/place_check.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CFM_FLOW)/place_check.tcl
+
+# routing layers, signals on M2 to M7 and power above
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,124 @@
+CFM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+ifndef ROUTER_EXE
+include $(CFM_ROOT)/tools/cfm.mk
+endif
+
+TOP = cfm_top
+RTL_FILES ?= rtl/cfm_pkg.sv $(filter-out rtl/cfm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC = constraints/cfm_top.func.sdc
+SHIFT_SDC = constraints/cfm_top.shift.sdc
+EARLY_CONFIG ?= signoff/cfm_top.toml
+
+SYNTH_DIR = $(CFM_ROOT)/build/synth
+FLOW_DIR = $(CFM_ROOT)/build/flow
+FLOW_WORK = $(FLOW_DIR)/orfs
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/$(TOP)/base
+FLOW_STAMPS = $(FLOW_DIR)/stamps
+EQUIV_DIR = $(CFM_ROOT)/build/equivalence
+
+# DONT_USE_CELLS goes on the command line because the platform sets it
+# after the design's own settings.
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CFM_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) CFM_SYNTH=$(SYNTH_DIR) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*' $(ROUTER_VARS)
+
+FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
+  flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl tools/cfm.mk
+PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/place_check.tcl flow/placed.tcl tools/cfm.mk
+
+# $(call content_stamp,files,settings) rewrites the stamp only when the
+# content of the files or the settings change, so make goes by content.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ cd $(CFM_ROOT) && sha256sum $(1) && echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: synth floorplan place picture early equivalence floorplan-check floorplan-check-bad FORCE
+FORCE:
+
+# synthesis
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(FLOW_STAMPS)/synth.sha: FORCE
+	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_FILES),$(RTL_FILES) $(SYNTH_LIBS))
+
+$(SYNTH_DIR)/$(TOP).v: $(FLOW_STAMPS)/synth.sha
+	rm -f $@ $(SYNTH_DIR)/$(TOP).sdc
+	@echo "synthesis of $(TOP) into $(SYNTH_DIR)"
+	@cd $(CFM_ROOT) && $(call synth_run,$(TOP),$(RTL_FILES),$(FUNC_SDC),$(SYNTH_DIR))
+	cp $(CFM_ROOT)/$(FUNC_SDC) $(SYNTH_DIR)/$(TOP).sdc
+
+# floorplan, macros, taps, power grid and scan flops
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call content_stamp,$(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).sdc $(FLOORPLAN_INPUTS),$(FLOW_MAKE))
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
+	rm -f $@
+	$(FLOW_MAKE) do-yosys do-1_synth
+	$(call router_sdc_check,$(FLOW_LOGS)/1_synth.log)
+	$(FLOW_MAKE) do-floorplan
+
+# global placement, detailed placement, then timing repair on the placed cells
+place: $(FLOW_DIR)/placed.def
+
+$(FLOW_STAMPS)/place.sha: $(FLOW_RESULTS)/2_floorplan.odb FORCE
+	$(call content_stamp,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(PLACE_INPUTS),$(FLOW_MAKE))
+
+$(FLOW_RESULTS)/3_6_place_repair_timing.odb: $(FLOW_STAMPS)/place.sha
+	rm -f $@
+	$(FLOW_MAKE) do-place do-3_6_place_repair_timing
+
+$(FLOW_DIR)/placed.def: $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+	rm -f $@
+	mkdir -p $(FLOW_DIR)/reports
+	CFM_OUT=$(FLOW_DIR) $(FLOW_MAKE) RUN_SCRIPT=$(CFM_ROOT)/flow/placed.tcl run
+	test -s $@
+
+# a picture of the placed design, for review
+picture: $(FLOW_DIR)/placed.png
+
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) CFM_DEF=$< CFM_IMAGE=$@ openroad -exit $(CFM_ROOT)/flow/picture.tcl
+
+# constraints and taps on the placed design
+early: $(FLOW_STAMPS)/early.pass
+
+$(FLOW_STAMPS)/early.sha: $(FLOW_DIR)/placed.def FORCE
+	$(call content_stamp,$(FLOW_DIR)/placed.def $(FUNC_SDC) $(SHIFT_SDC) $(EARLY_CONFIG) \
+	  $(wildcard $(CFM_ROOT)/signoff/*.toml $(CFM_ROOT)/design.json),$(EARLY_CONFIG))
+
+$(FLOW_STAMPS)/early.pass: $(FLOW_STAMPS)/early.sha
+	rm -f $@
+	cd $(CFM_ROOT) && signoff run $(EARLY_CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/early
+	cp $< $@
+
+# the placed netlist against the RTL
+equivalence: $(FLOW_STAMPS)/equivalence.pass
+
+$(FLOW_STAMPS)/equivalence.sha: $(FLOW_DIR)/placed.def FORCE
+	$(call content_stamp,$(FLOW_DIR)/placed.v $(RTL_FILES) $(EQUIVALENCE_TOOL_FILES),$(RTL_FILES))
+
+$(FLOW_STAMPS)/equivalence.pass: $(FLOW_STAMPS)/equivalence.sha
+	rm -f $@
+	@echo "equivalence of $(FLOW_DIR)/placed.v against the RTL, in $(EQUIV_DIR)"
+	@cd $(CFM_ROOT) && $(call equivalence_run,$(TOP),$(RTL_FILES),$(FLOW_DIR)/placed.v,$(SYNTH_DIR)/stages,$(EQUIV_DIR))
+	cp $< $@
+
+# the placed design against the floorplan and scan targets
+FLOORPLAN_CHECK = python3 $(CFM_ROOT)/scripts/check_floorplan.py --config $(CFM_ROOT)/flow/config.mk \
+  --platform $(FLOW_HOME)/platforms/asap7
+
+floorplan-check: $(FLOW_DIR)/placed.def
+	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/placed.def --netlist $(SYNTH_DIR)/$(TOP).v
+
+# the check must reject a small floorplan that breaks its rules
+floorplan-check-bad:
+	@if $(FLOORPLAN_CHECK) --def $(CFM_ROOT)/tests/cases/bad_floorplan.def \
+	    --netlist $(CFM_ROOT)/tests/cases/bad_floorplan.v; then \
+	  echo "floorplan-check-bad: the bad floorplan passed" >&2; exit 1; \
+	else echo "floorplan-check-bad: the bad floorplan was rejected, as it must be"; fi

@@ -1,0 +1,18 @@
+# picture of a placed DEF, for review; run by openroad with QT_QPA_PLATFORM=offscreen
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
+  read_lef $lef
+}
+foreach macro {fakeregfile_128x64 fakeram_256x128 fakeram7_2048x39} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(CFM_DEF)
+
+set options {}
+foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9
+    Misc/Instances/Names} {
+  lappend options -display_option [list $control false]
+}
+save_image -resolution 0.25 {*}$options $::env(CFM_IMAGE)
