@@ -189,6 +189,14 @@ the queue backs up again during DRAIN or CLOSE, updates go on being conflated
 and the ingress keeps accepting them. An episode that conflated no update ends
 without fences.
 
+Three cases at the edges of the table are settled as follows. In the cycle in
+which CONFLATE moves to LIVE, the update at the buffer output is not dispatched
+to a bank, so that the episode stays empty, and it leaves live one cycle later
+than the live path's six cycles. When the closing fence can be issued in the
+cycle in which CLOSE would return to DRAIN, the fence is issued and the state
+moves to LIVE. A CLOSE_THRESHOLD of 0 is legal and closes only an empty dirty
+set.
+
 The pop limit of 2048 per episode bounds an episode under sustained traffic.
 Without it, updates that keep re-dirtying instruments as fast as they are
 drained hold the dirty count above CLOSE_THRESHOLD for ever. Once the limit is
