@@ -33,6 +33,22 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
-reason = "asynchronous reset pins, each into its own synchronizer"
+modes = ["func"]
+reason = "asynchronous reset pins, each into a two-stage synchronizer clocked by its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.settings_request", "u_cdc.settings_acknowledge", "u_cdc.snapshot_request", "u_cdc.snapshot_acknowledge", "u_cdc.core_up"]
+reason = "four-phase handshake levels and the core-up level, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.settings", "u_cdc.snapshot"]
+reason = "buses held stable by the handshake while the synchronized request or acknowledge enables their capture"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[1]", "apb_paddr[0]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned and 16 bits wide at most, as the register map gives"
