@@ -190,7 +190,13 @@ issue_with_room      egress_issue only while egress_room is 1
 count_bound          at most eight beats outstanding, and none transferred
                      that was not issued
 queue_bound          no write into a full queue
+index_range          both queue indices stay within the six places
 ==================== ============================================================
+
+The queue places are selected by comparing the index with each place, so no
+index can address beyond the six places even in unreachable states. All
+assertions of the edge units are immediate assertions in clocked blocks and
+are off while the reset is not a known 0.
 
 A drain record reaches the splice three cycles after its dispatch and a live
 beat one cycle after it. Dispatch therefore leaves at least four cycles

@@ -174,7 +174,9 @@ From          To            Condition
 ============= ============= ===================================================
 LIVE          CONFLATE      F >= HIGH, or O >= BUF_THRESHOLD
 CONFLATE      DRAIN         F <= LOW, and at least one update was conflated
-CONFLATE      LIVE          F <= LOW, and no update was conflated in the episode
+                            or O >= BUF_THRESHOLD
+CONFLATE      LIVE          F <= LOW, O < BUF_THRESHOLD, and no update was
+                            conflated in the episode
 DRAIN         CLOSE         (dirty count <= CLOSE_THRESHOLD, or P >= 2048), and
                             F < HIGH, and egress ready
 CLOSE         DRAIN         F >= HIGH, or (O >= BUF_THRESHOLD and egress not
@@ -187,7 +189,9 @@ In DRAIN, conflated records are popped only while F < HIGH. DRAIN therefore
 also serves as the conflating state once the opening fence has been sent: when
 the queue backs up again during DRAIN or CLOSE, updates go on being conflated
 and the ingress keeps accepting them. An episode that conflated no update ends
-without fences.
+without fences, unless the elastic buffer is still at its threshold: the
+update at the buffer output is then conflated and the episode goes on to
+DRAIN, because LIVE would return to CONFLATE at once.
 
 Three cases at the edges of the table are settled as follows. In the cycle in
 which CONFLATE moves to LIVE, the update at the buffer output is not dispatched

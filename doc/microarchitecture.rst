@@ -50,14 +50,21 @@ over an eligible drain, except that the drain is taken after three cycles in
 a row in which an update won against it, so an eligible drain waits at most
 three cycles. A drain is also taken in every cycle in which no update can go.
 
-While a drain is wanted (the drain conditions without the tag, bank and room
-checks), an update to the instrument at the FIFO head is held. The entry of
-that instrument then retires within a few cycles, the drain reads the last
-accepted update, and the held update starts a new run as FIRST. Without the
-hold a hot instrument would keep its entry busy and stop the drains.
+While the drain of the FIFO head is ready in every respect but its tag (the
+state allows drains, the fill level is below HIGH, the egress has room and no
+drain went to its bank in the cycle before), an update to the instrument at
+the FIFO head is held. The entry of that instrument then retires within a few
+cycles, the drain reads the last accepted update, and the held update starts
+a new run as FIRST. Without the hold a hot instrument would keep its entry
+busy and stop the drains. The hold never applies while the egress has no
+room, so it cannot stop the ingress behind a stalled egress.
 
-In the cycle in which CONFLATE returns to LIVE because nothing was conflated,
-no update is dispatched, so the episode stays empty.
+When CONFLATE would return to LIVE because nothing was conflated, no update is
+dispatched in that cycle, so the episode stays empty and the head leaves live
+one cycle later. The exception is a buffer at or above BUF_THRESHOLD. The head
+is then dispatched and the state moves to DRAIN, which the update just
+conflated allows. Otherwise LIVE and CONFLATE would alternate with the fill
+level low, and a buffer that the egress cannot empty would never drain.
 
 The head of the elastic buffer is popped by every live forward and update,
 and the FIFO is popped by every drain. ``egress_issue`` is raised for every
@@ -194,6 +201,13 @@ The bank has one access in each cycle, granted in this order:
 3. the oldest entry among those waiting for a read and the non-urgent writes;
 4. an RMW in the request register, read in its own cycle.
 
+Entries are ordered by the cycle in which they last joined the queue: at a
+new operation, at a read return, and when a fold makes a written entry pending
+again (a fold into the write of the same cycle counts as such). A read return
+and the request register can add an entry in the same cycle, and the read
+return goes first. Age from allocation alone would let an entry that is
+folded in every cycle stay the oldest and hold the port from the others.
+
 The choice among entries (2 and 3) is made a cycle ahead from the next states
 and held in a one-hot plan register, so the SRAM address, write data and write
 enable leave registers through one select. The SRAM enable is raised whenever
@@ -201,9 +215,9 @@ a drain, an RMW or any pending or waiting entry is present, which is the same
 condition without the plan.
 
 A read is only granted while no urgent write waits, so at most two urgent
-writes exist at once, one read a cycle apart. Drains reach a bank at most in
-every other cycle. An urgent write therefore yields at most twice, and every
-slot read is followed by its write within four cycles.
+writes exist at once, one read a cycle apart and served in that order. Drains
+reach a bank at most in every other cycle. An urgent write therefore yields at
+most twice, and every slot read is followed by its write within four cycles.
 
 Pipelines
 ~~~~~~~~~
@@ -297,7 +311,25 @@ splice. The splice masks each bank's data with its valid.
 Rules
 -----
 
-Assertions in the RTL check the following:
+The protocol models found four faults in the first architecture (F1 to F4 in
+the Protocol models document). The RTL handles them as follows.
+
+==== ======================================================================
+Rule Implementation
+==== ======================================================================
+F1   no update is dispatched in a cycle in which CONFLATE returns to LIVE;
+     with the buffer at or above BUF_THRESHOLD the head is dispatched and
+     the state moves to DRAIN instead
+F2   the hot-instrument hold applies whenever the head drain is ready apart
+     from its tag, and only then
+F3   an entry whose retire flag is up still matches, and is not free, when a
+     fold was sent to it in the cycle before
+F4   the urgent writes after a read come first, and all entries are served in
+     the order in which they last joined the queue
+==== ======================================================================
+
+Assertions in the RTL check the following. Each is an immediate assertion in
+a clocked block, off while the reset is not a known 0.
 
 - dispatch takes at most one operation in a cycle, never pushes and pops the
   FIFO together, and issues an egress beat only with room;
@@ -306,7 +338,8 @@ Assertions in the RTL check the following:
   instrument is dirty;
 - an entry is in one state at a time, and a slot read is written back within
   four cycles;
-- a bank sees no drain in two cycles in a row;
+- a bank sees no drain in two cycles in a row, and dispatch sends none;
+- the egress queue indices stay within the queue;
 - the FIFO count equals the dirty count.
 
 Longest paths
@@ -319,5 +352,5 @@ The longest logic paths by design are:
 - the read return, from the SRAM output through ``merge_pair`` into the entry
   value;
 - the dispatch decision, from the head register through the tag compare and
-  the arbitration to the pop of the elastic buffer and of the FIFO and to the
-  request registers of all banks.
+  the arbitration to the pop of the elastic buffer and of the FIFO, to the
+  request registers of all banks and, in CONFLATE, to the state register.

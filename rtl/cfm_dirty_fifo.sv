@@ -99,18 +99,12 @@ module cfm_dirty_fifo
   assign append_data = read_pending ? read_data : stage_data;
 
   always_comb begin
-    for (int place = 0; place < PREFETCH; place++) begin
-      if (pop && place < PREFETCH - 1) begin
-        kept_valid[place] = prefetch_valid[place+1];
-        kept_data[place] = prefetch_data[place+1];
-      end else if (pop) begin
-        kept_valid[place] = 1'b0;
-        kept_data[place] = prefetch_data[place];
-      end else begin
-        kept_valid[place] = prefetch_valid[place];
-        kept_data[place] = prefetch_data[place];
-      end
+    for (int place = 0; place < PREFETCH - 1; place++) begin
+      kept_valid[place] = pop ? prefetch_valid[place+1] : prefetch_valid[place];
+      kept_data[place] = pop ? prefetch_data[place+1] : prefetch_data[place];
     end
+    kept_valid[PREFETCH-1] = prefetch_valid[PREFETCH-1] & ~pop;
+    kept_data[PREFETCH-1] = prefetch_data[PREFETCH-1];
   end
 
   // the first free place after the pop takes the arrival
@@ -148,17 +142,14 @@ module cfm_dirty_fifo
     end
   end
 
-  // rules
-  push_or_pop: assert property (@(posedge clk) disable iff (rst)
-    !(push_valid && pop));
-
-  pop_needs_head: assert property (@(posedge clk) disable iff (rst)
-    pop |-> head_valid);
-
-  no_overflow: assert property (@(posedge clk) disable iff (rst)
-    push_valid |-> count < COUNT_WIDTH'(FIFO_DEPTH));
-
-  prefetch_room: assert property (@(posedge clk) disable iff (rst)
-    append |-> !kept_valid[PREFETCH-1]);
+  // rules, off while the reset is unknown
+  always @(posedge clk) begin
+    if (rst === 1'b0) begin
+      push_or_pop: assert (!(push_valid && pop));
+      pop_needs_head: assert (!pop || head_valid);
+      no_overflow: assert (!push_valid || count < COUNT_WIDTH'(FIFO_DEPTH));
+      prefetch_room: assert (!append || !kept_valid[PREFETCH-1]);
+    end
+  end
 
 endmodule

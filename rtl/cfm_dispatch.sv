@@ -95,6 +95,7 @@ module cfm_dispatch
   logic fence_go;
   logic live_go;
   logic drain_wanted;
+  logic drain_ready;
   logic drain_ok;
   logic hot;
   logic update_ok;
@@ -113,6 +114,7 @@ module cfm_dispatch
   logic [FENCE_STAGES-1:0] fence_stage_close;
 
   logic live_hold_valid;
+  logic [3:0] operations;
 
   assign update_instrument = head_data[INSTRUMENT_LSB +: INSTRUMENT_WIDTH];
   assign update_sequence = head_data[SEQUENCE_LSB +: SEQUENCE_WIDTH];
@@ -155,7 +157,11 @@ module cfm_dispatch
   assign in_drain = state == STATE_DRAIN;
   assign in_close = state == STATE_CLOSE;
 
-  assign conflate_exit = in_conflate & fill_low & ~anything_conflated;
+  // Leaving CONFLATE for LIVE dispatches nothing, so the episode stays empty.
+  // While the buffer threshold holds, the head is dispatched instead and the
+  // episode goes on to DRAIN, because otherwise LIVE and CONFLATE alternate
+  // and nothing leaves a buffer that the egress cannot empty.
+  assign conflate_exit = in_conflate & fill_low & ~anything_conflated & ~buffer_full;
   assign close_reopen = in_close & (fill_high | (buffer_full & ~egress_ready));
 
   assign open_go = in_drain & open_pending & egress_room;
@@ -164,11 +170,13 @@ module cfm_dispatch
 
   assign live_go = in_live & head_valid & egress_room & ~live_hold_valid;
 
-  // A drain is held while its instrument has an entry in flight, and updates
-  // to that instrument wait behind the drain, so the entry can retire.
+  // A drain is held while its instrument has an entry in flight. Updates to
+  // that instrument wait while the drain could otherwise go, so the entry can
+  // retire, but never while the egress has no room.
   assign drain_wanted = ((in_drain & ~open_pending) | in_close) & ~fill_high & fifo_head_valid;
-  assign drain_ok = drain_wanted & ~drain_blocked & ~(last_drain_valid & last_drain_bank == drain_bank) & egress_room;
-  assign hot = drain_wanted & update_instrument == drain_instrument;
+  assign drain_ready = drain_wanted & ~(last_drain_valid & last_drain_bank == drain_bank) & egress_room;
+  assign drain_ok = drain_ready & ~drain_blocked;
+  assign hot = drain_ready & update_instrument == drain_instrument;
   assign update_ok = ((in_conflate & ~conflate_exit) | in_drain) & head_valid & (update_match | update_free) & ~hot;
 
   assign drain_turn = update_wins == 2'd3;
@@ -249,7 +257,7 @@ module cfm_dispatch
         end
       end
       STATE_CONFLATE: begin
-        if (fill_low && anything_conflated) begin
+        if (fill_low && (anything_conflated || update_go)) begin
           state_next = STATE_DRAIN;
         end else if (fill_low) begin
           state_next = STATE_LIVE;
@@ -402,17 +410,17 @@ module cfm_dispatch
 
   assign fence_valid = fence_stage_valid[FENCE_STAGES-1];
 
-  // rules
-  one_op: assert property (@(posedge clk) disable iff (rst)
-    $onehot0({live_go, update_go, drain_go, fence_go}));
+  // rules, off while the reset is unknown
+  assign operations = {live_go, update_go, drain_go, fence_go};
 
-  push_or_pop: assert property (@(posedge clk) disable iff (rst)
-    !(push_valid && pop));
-
-  issue_room: assert property (@(posedge clk) disable iff (rst)
-    egress_issue |-> egress_room);
-
-  dirty_bound: assert property (@(posedge clk) disable iff (rst)
-    dirty_count <= COUNT_WIDTH'(FIFO_DEPTH));
+  always @(posedge clk) begin
+    if (rst === 1'b0) begin
+      one_op: assert ((operations & (operations - 4'd1)) == '0);
+      push_or_pop: assert (!(push_valid && pop));
+      issue_room: assert (!egress_issue || egress_room);
+      drain_apart: assert (!(drain_go && last_drain_valid && last_drain_bank == drain_bank));
+      dirty_bound: assert (dirty_count <= COUNT_WIDTH'(FIFO_DEPTH));
+    end
+  end
 
 endmodule

@@ -112,10 +112,11 @@ module cfm_elastic_buffer
   end
 
   // rules, off while the reset is unknown
-  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(wr_valid && !head_pop && occupancy == 8'(DEPTH)));
-
-  pop_needs_head: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !head_pop || head_valid);
+  always @(posedge clk) begin
+    if (rst === 1'b0) begin
+      no_overflow: assert (!(wr_valid && !head_pop && occupancy == 8'(DEPTH)));
+      pop_needs_head: assert (!head_pop || head_valid);
+    end
+  end
 
 endmodule

@@ -166,20 +166,15 @@ module cfm_merge_buffer
     end
   end
 
-  // rules
-  allocate_free: assert property (@(posedge clk) disable iff (rst)
-    allocate |-> $onehot(command_entry) && (present[update_bank] & command_entry) == '0);
-
-  fold_present: assert property (@(posedge clk) disable iff (rst)
-    fold |-> command_entry == update_hit && $onehot(update_hit));
-
-  match_dirty: assert property (@(posedge clk) disable iff (rst)
-    update_match |-> update_dirty);
-
-  set_or_clear: assert property (@(posedge clk) disable iff (rst)
-    !(dirty_set && dirty_clear));
-
-  one_match: assert property (@(posedge clk) disable iff (rst)
-    $onehot0(update_hit));
+  // rules, off while the reset is unknown
+  always @(posedge clk) begin
+    if (rst === 1'b0) begin
+      allocate_free: assert (!allocate || (command_entry != '0 && (command_entry & (command_entry - 1'b1)) == '0 && (present[update_bank] & command_entry) == '0));
+      fold_present: assert (!fold || (update_hit != '0 && command_entry == update_hit));
+      match_dirty: assert (!update_match || update_dirty);
+      set_or_clear: assert (!(dirty_set && dirty_clear));
+      one_match: assert ((update_hit & (update_hit - 1'b1)) == '0);
+    end
+  end
 
 endmodule

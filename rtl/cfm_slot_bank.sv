@@ -64,6 +64,8 @@ module cfm_slot_bank
 
   logic [ENTRIES-1:0] load;
   logic [ENTRIES-1:0] fold;
+  logic [ENTRIES-1:0] refold;
+  logic [ENTRIES-1:0] to_back;
   logic [ENTRIES-1:0] claim_urgent;
   logic [ENTRIES-1:0] claim_ordinary;
   logic [ENTRIES-1:0] oldest_urgent;
@@ -282,9 +284,23 @@ module cfm_slot_bank
   assign urgent_next = reading | (urgent & pending & ~grant_write);
   assign written_next = pending & grant_write & ~fold;
 
+  // Entries are served in the order in which they last joined the queue: a
+  // new operation, a read return, or a fold that makes a written entry pending
+  // again. An entry that is folded in every cycle would otherwise stay the
+  // oldest and keep the port from the others. A read return and the request
+  // can join in one cycle, and the read return goes first.
+  assign refold = fold & (written | (pending & grant_write));
+  assign to_back = load | refold;
+
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      older_next[entry] = (|load) ? (load[entry] ? '0 : (older[entry] | load)) : older[entry];
+      if (reading[entry]) begin
+        older_next[entry] = to_back;
+      end else if (to_back[entry]) begin
+        older_next[entry] = '0;
+      end else begin
+        older_next[entry] = older[entry] | to_back | reading;
+      end
     end
   end
 
@@ -341,7 +357,7 @@ module cfm_slot_bank
     end
   end
 
-  // older[a][b] is set while entry a was allocated before entry b
+  // older[a][b] is set while entry a is ahead of entry b
   always_ff @(posedge gclk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       older[entry] <= older_next[entry];
@@ -370,27 +386,24 @@ module cfm_slot_bank
   assign drain_data = drain_hold_data;
   assign drain_offset = drain_hold_offset;
 
-  // rules
-  one_state: assert property (@(posedge clk) disable iff (rst)
-    ((need_read & reading) | (need_read & pending) | (need_read & written) | (reading & pending) | (reading & written) | (pending & written)) == '0);
+  // rules, off while the reset is unknown
+  always @(posedge clk) begin
+    if (rst === 1'b0) begin
+      one_state: assert (((need_read & reading) | (need_read & pending) | (need_read & written) | (reading & pending) | (reading & written) | (pending & written)) == '0);
+      load_into_free: assert ((load & (need_read | reading | pending | written)) == '0);
+      fold_into_busy: assert ((fold & ~(need_read | reading | pending | written)) == '0);
+      one_plan: assert ((plan & (plan - 1'b1)) == '0);
+      enable_used: assert (port_enable == (port_read | port_write));
+      drain_apart: assert (!(held_drain && read_valid && read_drain));
+    end
+  end
 
-  load_into_free: assert property (@(posedge clk) disable iff (rst)
-    (load & (need_read | reading | pending | written)) == '0);
-
-  fold_into_busy: assert property (@(posedge clk) disable iff (rst)
-    (fold & ~(need_read | reading | pending | written)) == '0);
-
-  // a slot read at cycle r is written back by cycle r + 4
-  read_to_write: assert property (@(posedge clk) disable iff (rst)
-    (pending & urgent & $past(pending & urgent) & $past(pending & urgent, 2) & ~grant_write) == '0);
-
-  one_plan: assert property (@(posedge clk) disable iff (rst)
-    $onehot0(plan));
-
-  enable_used: assert property (@(posedge clk) disable iff (rst)
-    port_enable == (port_read | port_write));
-
-  drain_alone: assert property (@(posedge clk) disable iff (rst)
-    !(held_drain && $past(held_drain)));
+  // A slot read at cycle r returns at r + 1 and is written back by r + 4, so
+  // an urgent write never waits a third cycle.
+  always @(posedge clk) begin
+    if (rst === 1'b0) begin
+      read_to_write: assert ((pending & urgent & $past(pending & urgent) & $past(pending & urgent, 2) & ~grant_write) == '0);
+    end
+  end
 
 endmodule

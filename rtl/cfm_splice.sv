@@ -50,6 +50,8 @@ module cfm_splice
   logic [INDEX_WIDTH-1:0]  read_index;
   logic                    write_lap;
   logic                    read_lap;
+  logic [RECORD_WIDTH-1:0] queue_head_data;
+  logic [OFFSET_WIDTH-1:0] queue_head_offset;
   logic                    queue_empty;
   logic                    queue_full;
   logic                    enqueue;
@@ -72,6 +74,7 @@ module cfm_splice
   logic [INDEX_WIDTH:0]    beat_count;
   logic [INDEX_WIDTH:0]    issued_count;
   logic [INDEX_WIDTH:0]    issued_less_one;
+  logic [NUM_BANKS+1:0]    sources;
 
   // east port registers
   always_ff @(posedge clk) begin
@@ -120,9 +123,22 @@ module cfm_splice
   assign queue_empty = (write_index == read_index) & (write_lap == read_lap);
   assign queue_full = (write_index == read_index) & (write_lap != read_lap);
 
+  // The indices run over 0 to DEPTH - 1 only, and the selects compare
+  // against each place, so no index can leave the array.
+  always_comb begin
+    queue_head_data = queue_data[0];
+    queue_head_offset = queue_offset[0];
+    for (int place = 1; place < DEPTH; place++) begin
+      if (read_index == INDEX_WIDTH'(place)) begin
+        queue_head_data = queue_data[place];
+        queue_head_offset = queue_offset[place];
+      end
+    end
+  end
+
   assign feed_valid = ~queue_empty | arrival_valid;
-  assign feed_data = queue_empty ? arrival_data : queue_data[read_index];
-  assign feed_offset = queue_empty ? arrival_offset : queue_offset[read_index];
+  assign feed_data = queue_empty ? arrival_data : queue_head_data;
+  assign feed_offset = queue_empty ? arrival_offset : queue_head_offset;
 
   // an arrival bypasses the queue when the queue is empty and the skid can take a beat
   assign enqueue = arrival_valid & (~queue_empty | skid_valid);
@@ -153,9 +169,11 @@ module cfm_splice
   // The entry at the write index is free, so it takes every arrival and is
   // kept only when the index moves.
   always_ff @(posedge clk) begin
-    if (arrival_valid) begin
-      queue_data[write_index] <= arrival_data;
-      queue_offset[write_index] <= arrival_offset;
+    for (int place = 0; place < DEPTH; place++) begin
+      if (arrival_valid && write_index == INDEX_WIDTH'(place)) begin
+        queue_data[place] <= arrival_data;
+        queue_offset[place] <= arrival_offset;
+      end
     end
   end
 
@@ -226,20 +244,17 @@ module cfm_splice
   end
 
   // rules, off while the reset is unknown
-  one_source: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    ({live_valid, fence_valid, drain_valid}
-     & ({live_valid, fence_valid, drain_valid} - 1'b1)) == '0);
+  assign sources = {live_valid, fence_valid, drain_valid};
 
-  live_after_bus: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(live_valid && stage_valid));
-
-  queue_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(enqueue && queue_full));
-
-  issue_with_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !egress_issue || egress_room);
-
-  count_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    beat_count <= COUNT_LIMIT && !(transfer && beat_count == '0));
+  always @(posedge clk) begin
+    if (rst === 1'b0) begin
+      one_source: assert ((sources & (sources - 1'b1)) == '0);
+      live_after_bus: assert (!(live_valid && stage_valid));
+      queue_bound: assert (!(enqueue && queue_full));
+      index_range: assert (write_index <= LAST_INDEX && read_index <= LAST_INDEX);
+      issue_with_room: assert (!egress_issue || egress_room);
+      count_bound: assert (beat_count <= COUNT_LIMIT && !(transfer && beat_count == '0));
+    end
+  end
 
 endmodule

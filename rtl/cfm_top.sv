@@ -282,8 +282,11 @@ module cfm_top
     .snapshot        (apb_snapshot)
   );
 
-  // rules
-  dirty_agrees: assert property (@(posedge core_clock) disable iff (core_rst)
-    fifo_count == dirty_count);
+  // rules, off while the reset is unknown
+  always @(posedge core_clock) begin
+    if (core_rst === 1'b0) begin
+      dirty_agrees: assert (fifo_count == dirty_count);
+    end
+  end
 
 endmodule
