@@ -58,7 +58,9 @@
    "tb/cfm_tb.sv"
   ],
   "inc": [],
-  "data": [],
+  "data": [
+   "tests/cases"
+  ],
   "seconds": 40,
   "plusargs": [
    "+test=workload",

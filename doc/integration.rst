@@ -8,15 +8,21 @@ level needs to place, connect and time it.
 Pins and edges
 --------------
 
-================================ =========================================
-Interface                        Edge
-================================ =========================================
-s_axis_*, apb_*, apb_clk,        west
-apb_rst_n, core_rst_n
-m_axis_*, dma_fill_level         east
-core_clk                         south edge, at the southwest corner
-scan_*                           south
-================================ =========================================
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+   * - s_axis_*, apb_*, apb_clk,
+     - west
+   * - apb_rst_n, core_rst_n
+     - 
+   * - m_axis_*, dma_fill_level
+     - east
+   * - core_clk
+     - south edge, at the southwest corner
+   * - scan_*
+     - south
 
 Data flows west to east, so the normalizer should sit west of the block and
 the DMA engine east of it.
@@ -38,16 +44,27 @@ Port budgets
 The budgets below count from the mean clock arrival at the block's port
 registers, and every port has a register directly behind it.
 
-==================== ============================ =========================
-Ports                Budget (func)                Clock
-==================== ============================ =========================
-s_axis_*             375 ps input and output delay core_clk
-m_axis_*             470 ps input and output delay core_clk
-dma_fill_level       515 ps input delay           core_clk
-apb_p*               4 ns input and output delay  apb_clk
-scan_in, scan_out    40% of the period (func),    scan_clk in shift
-                     4 ns (shift)
-==================== ============================ =========================
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (func)
+     - Clock
+   * - s_axis_*
+     - 375 ps input and output delay
+     - core_clk
+   * - m_axis_*
+     - 470 ps input and output delay
+     - core_clk
+   * - dma_fill_level
+     - 515 ps input delay
+     - core_clk
+   * - apb_p*
+     - 4 ns input and output delay
+     - apb_clk
+   * - scan_in, scan_out
+     - 40% of the period (func), 4 ns (shift)
+     - scan_clk in shift
 
 Each port is specified with a BUFx2_ASAP7_75t_L driver and a 5 fF load.
 

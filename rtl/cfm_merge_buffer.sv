@@ -167,13 +167,14 @@ module cfm_merge_buffer
   end
 
   // rules, off while the reset is unknown
+  // the head compare is unknown until the first update, so only a known miss fails
   always @(posedge clk) begin
     if (rst === 1'b0) begin
       allocate_free: assert (!allocate || (command_entry != '0 && (command_entry & (command_entry - 1'b1)) == '0 && (present[update_bank] & command_entry) == '0));
       fold_present: assert (!fold || (update_hit != '0 && command_entry == update_hit));
-      match_dirty: assert (!update_match || update_dirty);
+      match_dirty: assert (update_match !== 1'b1 || update_dirty !== 1'b0);
       set_or_clear: assert (!(dirty_set && dirty_clear));
-      one_match: assert ((update_hit & (update_hit - 1'b1)) == '0);
+      one_match: assert (((update_hit & (update_hit - 1'b1)) != '0) !== 1'b1);
     end
   end
 

@@ -1,0 +1,98 @@
+Verification
+============
+
+The top-level testbench ``cfm_tb`` drives ``cfm_top`` (instance ``dut``) only
+through its ports and judges it only at its ports, against the Interface
+document. It was written from that document and the design review, not from
+the RTL. A reference model in ``cfm_ref_pkg`` holds the record and fence
+layouts, the merge rule with its serial sequence comparison, the fold of a run,
+the offset saturation and the legality of settings writes. The bench imports no
+constant from the RTL.
+
+Testbench
+---------
+
+Every run starts with both resets asserted from time zero and ends by draining
+the block with the fill level at 0 and the egress ready, reading every counter
+and STATUS at rest, and printing a summary line for each check group. The last
+line of a passing run is ``BENCH PASS``. Any failed check prints an ``ERROR``
+line with the core_clk cycle, and the run ends with ``BENCH FAIL`` and the first
+reason. A watchdog ends a run that does not finish in its time with
+``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 38 16
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - workload
+     - LIVE at full rate with uniform keys, CONFLATE at full rate, DRAIN with half-rate updates whose bank differs from the previous one, CLOSE, and LIVE again, all by the fill level
+     - FIGURE accept_per_cycle (2,048-cycle window in CONFLATE) at least 1.0, drain_cycles_per_record (opening to closing fence) at most 4, live_latency_cycles at most 6, record gaps at most 4, the whole episode
+     - throughput targets, DR-3, DR-4, DR-7, DR-12
+   * - alternate
+     - strict two-bank alternation in CONFLATE: X Y, two and three instruments a bank, distinct instruments, then the same with stalls
+     - s_axis_tready never low in CONFLATE, record gaps at most 4 in the drain, folds of long runs
+     - DR-6
+   * - hot
+     - one instrument dirtied first and on every second update, a burst to it alone, then updates to it every second cycle in DRAIN, then mixed traffic with stalls
+     - hot instrument at the head of the drain order, record gaps at most 4, runs split at each drain
+     - DR-15
+   * - single_bank
+     - all 256 instruments of bank 0 dirty, then half-rate updates to its 96 last-dirtied instruments during DRAIN
+     - records at most four cycles apart, at least 16 updates accepted in every 64 cycles while the dirty count stays above the close threshold
+     - DR-3
+   * - seq_jump
+     - the merge cases of tests/cases, offsets at 2^28 - 2, 2^28 - 1 and beyond, a step of 2^47 - 1, a wrap through 2^48, random jumps under stalls
+     - written records and offsets, the 2^47 - 1 step still newer, folds across the wrap, saturation
+     - DR-9, merge rule
+   * - malformed
+     - one record in six of kind 1 to 3 in LIVE and through an episode, malformed records shaped as fences and aimed at dirty instruments
+     - nothing dropped reaches the egress or a slot, DROPPED and UPDATES exact
+     - DR-10
+   * - registers
+     - every address, reset values, refused and accepted writes at their edges, reserved bits, address bits [1:0], random writes, writes in LIVE, CONFLATE, DRAIN and CLOSE, counters during traffic
+     - read values against the model, apb_pslverr, HIGH and LOW in use, STATUS in every state, CLOSE_THRESHOLD and BUF_THRESHOLD by their effect, no state change by a write
+     - DR-11, Registers
+   * - stalls
+     - random stalls in LIVE, CONFLATE, DRAIN and CLOSE, 1,000 cycles of stall at fill level 0 with bank-spread traffic, one-cycle stalls
+     - AXI4-Stream hold rule, whole episodes, s_axis_tready never low during the long stall
+     - DR-13
+   * - long_episode
+     - 128 instruments re-dirtied at full rate through DRAIN, close threshold 0
+     - the episode ends by the pop limit (2,048 to 2,184 records) within 2,048 x 4 + 2,000 cycles
+     - DR-14
+   * - resets
+     - core reset of 64 cycles in LIVE, CONFLATE, DRAIN and CLOSE, a 1,000-cycle core reset with APB accesses, APB reset of 4 cycles during an access and in an episode, a long APB reset, both resets from random states released in either order, scan shift entry and exit
+     - ports idle in reset, a beat and an APB access in the first cycle after, counters cleared, settings resent, previous settings kept during an APB reset, apb_pslverr for reads that need the core in core reset, nothing lost by an APB reset, a clean start after scan shift
+     - Resets, DR-17
+   * - reset_sweep
+     - core reset started at every core_clk cycle of the first 64 and then every 11 across a settings write, and across a counter read, APB reset started at every apb_clk cycle across a settings write and a counter read
+     - HIGH reads back and is in use after each placement, reads complete with a held value, 0 or apb_pslverr
+     - Resets, DR-17
+
+Counterexamples of the protocol models are added as further runs or as cases
+in tests/cases.
+
+Running
+-------
+
+The bench is built from ``rtl/cfm_pkg.sv``, ``model/cfm_ref_pkg.sv``, the rest
+of ``rtl/``, the macro models in ``tb/models/`` and ``tb/cfm_tb.sv``, with
+``cfm_tb`` as top, and runs from the repository root, which the merge cases
+are read from. In Verilator it is built with ``--binary --timing``. The four-state
+simulator runs the same files. A run takes its name from ``+test`` and accepts
+``+seed`` and ``+period_ns``.
+
+Limits
+------
+
+- The bench cannot see the state except through STATUS, so the cut-over cycle,
+  the cycle of DRAIN entry and the number of drains in flight are judged only
+  within the bounds given above.
+- A record sequence that is not newer than the slot's (a step of exactly 2^47)
+  is not driven, because the run boundaries are found from sequence numbers.
+- scan shift is entered and left, but no chain is shifted through, because the
+  chains are not stitched in the RTL.
