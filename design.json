@@ -73,7 +73,8 @@
    "+test=stalls",
    "+test=long_episode",
    "+test=resets",
-   "+test=reset_sweep"
+   "+test=reset_sweep",
+   "+test=model_cases"
   ],
   "timescale": "1ns/1ps"
  },

@@ -368,6 +368,8 @@ volume is the length of its run. A cycle number counts core_clk cycles at the
 ports. Because the exact alignment inside the block is not fixed by the
 specification, a test with a parameter is repeated with the parameter swept
 over the range given, from reset each time.
+The testbench plays all four tests with every sweep in its run
+``model_cases``.
 
 DT-1, empty episode
 ~~~~~~~~~~~~~~~~~~~

@@ -72,9 +72,15 @@ reason. A watchdog ends a run that does not finish in its time with
      - core reset started at every core_clk cycle of the first 64 and then every 11 across a settings write, and across a counter read, APB reset started at every apb_clk cycle across a settings write and a counter read
      - HIGH reads back and is in use after each placement, reads complete with a held value, 0 or apb_pslverr
      - Resets, DR-17
+   * - model_cases
+     - the directed tests of the protocol models, each case from a core reset: DT-1 with the fill-level pulse in cycles 0 to 8, DT-2 at close threshold 0, DT-3 for a and b from 1 to 4 with X, an idle cycle or instrument 1 between the runs of Y, DT-4 for g from 0 to 3 and n from 3 to 8
+     - every egress beat of a case against the expected output of its test (fences with first, last and count, records with volume, sequence, offset and the fold of their run, live updates), live latency of at most 7 cycles and EPISODES, CONFLATED_OUT and STATUS after DT-1, the closing fence of DT-2 within 64 cycles of its opening fence, with sequences 1 to 301 each sent once and in order
+     - Protocol models, F1 to F4
 
-Counterexamples of the protocol models are added as further runs or as cases
-in tests/cases.
+The counterexamples of the protocol models are played by ``model_cases``. A
+case numbers its sequences from 1 above a base of its own, because the
+scoreboard keeps every sequence of a run. Cycle 0 of a table is the first
+core_clk edge that samples the inputs of the case.
 
 Running
 -------
@@ -92,6 +98,8 @@ Limits
 - The bench cannot see the state except through STATUS, so the cut-over cycle,
   the cycle of DRAIN entry and the number of drains in flight are judged only
   within the bounds given above.
+- The read-to-write bound that DT-4 aims at lies inside the slot bank. The
+  run judges it only by the records at the ports.
 - A record sequence that is not newer than the slot's (a step of exactly 2^47)
   is not driven, because the run boundaries are found from sequence numbers.
 - scan shift is entered and left, but no chain is shifted through, because the
