@@ -374,7 +374,8 @@ access in progress when the reset reaches the register file is abandoned. The co
 goes on with the settings it has.
 
 After either reset ends, the register file sends all settings to the core
-again. Until that transfer completes (within 12 apb_clk cycles of the later
+again. A transfer that was in flight when the reset began may complete first,
+and it also carries the registers' values. Until the first transfer completes (within 12 apb_clk cycles of the later
 of the two resets' ends), the core uses its reset values after a core reset
 and its previous values after an APB reset. After both transfers the core's
 settings always equal what the registers read back.

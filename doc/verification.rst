@@ -33,12 +33,12 @@ reason. A watchdog ends a run that does not finish in its time with
      - FIGURE accept_per_cycle (2,048-cycle window in CONFLATE) at least 1.0, drain_cycles_per_record (opening to closing fence) at most 4, live_latency_cycles at most 6, record gaps at most 4, the whole episode
      - throughput targets, DR-3, DR-4, DR-7, DR-12
    * - alternate
-     - strict two-bank alternation in CONFLATE: X Y, two and three instruments a bank, distinct instruments, then the same with stalls
-     - s_axis_tready never low in CONFLATE, record gaps at most 4 in the drain, folds of long runs
+     - strict two-bank alternation in CONFLATE: X Y, two and three instruments a bank, distinct instruments, then the same with stalls. Sixteen recurring instruments, two a bank on different slot indices, with banks b and b + 4 sharing both slot indices, in the orders W X X, X Z X Z and W A X (A on X's slot in another bank), then picked at random with one update in four repeating the one before, through four reopened episodes with stalls. Bursts of 18 updates to six dirty instruments of one bank, then 48 random updates over four of them, for every bank
+     - s_axis_tready never low in CONFLATE, record gaps at most 4 in the drain, folds of long runs, every record of the recurring instruments and the bursts against the fold of its run
      - DR-6
    * - hot
-     - one instrument dirtied first and on every second update, a burst to it alone, then updates to it every second cycle in DRAIN, then mixed traffic with stalls
-     - hot instrument at the head of the drain order, record gaps at most 4, runs split at each drain
+     - one instrument dirtied first and on every second update, a burst to it alone, then updates to it every second cycle in DRAIN, then mixed traffic with stalls. Six episodes of 256 update pairs over every bank, the second update one or two cycles behind the first, on dirty and on clean instruments in turn, with random masks and with high and low drawn near one center so that their compares depend on the low bits
+     - hot instrument at the head of the drain order, record gaps at most 4, runs split at each drain, each pair's record against the fold of its run
      - DR-15
    * - single_bank
      - all 256 instruments of bank 0 dirty, then half-rate updates to its 96 last-dirtied instruments during DRAIN
@@ -53,8 +53,8 @@ reason. A watchdog ends a run that does not finish in its time with
      - nothing dropped reaches the egress or a slot, DROPPED and UPDATES exact
      - DR-10
    * - registers
-     - every address, reset values, refused and accepted writes at their edges, reserved bits, address bits [1:0], random writes, writes in LIVE, CONFLATE, DRAIN and CLOSE, counters during traffic
-     - read values against the model, apb_pslverr, HIGH and LOW in use, STATUS in every state, CLOSE_THRESHOLD and BUF_THRESHOLD by their effect, no state change by a write
+     - every address, reset values, refused and accepted writes at their edges, reserved bits, address bits [1:0], random writes, writes in LIVE, CONFLATE, DRAIN and CLOSE, three HIGH writes in a row while a settings transfer is in flight, counters during traffic
+     - read values against the model, apb_pslverr, HIGH and LOW in use, the last of the writes in a row in use, STATUS in every state, CLOSE_THRESHOLD and BUF_THRESHOLD by their effect, no state change by a write
      - DR-11, Registers
    * - stalls
      - random stalls in LIVE, CONFLATE, DRAIN and CLOSE, 1,000 cycles of stall at fill level 0 with bank-spread traffic, one-cycle stalls
