@@ -13,7 +13,9 @@ SRAM macros, an elastic buffer in four register files and a dirty FIFO in one
 ![cfm_top after placement](doc/images/cfm_top_placed.png)
 
 The design is not signed off. It has been taken through placement, not yet
-through the clock tree, routing or GDS.
+through the clock tree, routing or GDS. The RTL is not frozen. Timing so far
+is with ideal clocks at SS only, and the SRAMs have typical views only, so
+every timing figure below is an estimate.
 
 ## Targets and measured results
 
@@ -27,10 +29,11 @@ through the clock tree, routing or GDS.
 | Synthesized cells | about 50,000 (estimate); sign-off bar 150,000 | 107,701 | place-2, 9fd5668 |
 | Standard-cell area after placement | estimate 8,000 um2 | 15,954 um2 | place-2, 9fd5668 |
 | SLVT share of cells | at most 35% | 3.4% | place-2, 9fd5668 |
-| Updates accepted per cycle (bench workload) | at least 1.0 | 1.0 | signoff bench, ff25308 |
-| Cycles per drained record, half-rate updates | at most 4 | 1.819 | signoff bench, ff25308 |
-| Live latency, port to port | at most 6 cycles | 6 | signoff bench, ff25308 |
+| Updates accepted per cycle (bench workload) | at least 1.0 | 1.0 | sign-off bench, 531bbfa |
+| Cycles per drained record, half-rate updates | at most 4 | 1.826 | sign-off bench, 531bbfa |
+| Live latency, port to port | at most 6 cycles | 6 | sign-off bench, 531bbfa |
 | Updates accepted per cycle, one million cycles, uniform keys | 1.0 | 1.000000 | throughput harness, 9fd5668 |
+| Mutants caught by the bench | 26 of 30 all, 14 of 20 control | 27 of 30, 17 of 20 | mut2, 531bbfa |
 | Placed netlist equal to the RTL | equivalent | equivalent | place-2, 9fd5668 |
 | Insertion delay, skew schedule, hold buffers, IR drop, DRC, LVS | see the specification | not run yet | |
 
