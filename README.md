@@ -39,6 +39,25 @@ every timing figure below is an estimate.
 
 The figures in this table come from the runs named in runs/.
 
+## Open items
+
+- Clock tree, skew schedule, routing, GDS, the corners TT and FF, power, IR
+  drop, DRC and LVS have not been run, nor have the project's own scripts
+  for insertion delay, port skew, hold-buffer area and the four-state
+  simulation. The RTL is not frozen.
+- The cell count (107,701) is about twice the plan's estimate, because every
+  bank keeps four in-flight entries of 256 bits; four banks, nearer 50,000
+  cells, miss the one-update-per-cycle acceptance (runs/bank_count.rst).
+- Three drawn mutants survive (runs/mutants.rst); one of them (an ask bit of
+  a fold into the third busy entry of bank 7) is a test gap.
+- The RTL assertion on the dirty count fails from a random register start
+  before the first reset; sign-off's RTL runs start from zero and its
+  netlist runs carry no assertions, so no check sees it, but the assertion
+  should be off until a reset has completed.
+- Equivalence is proved with RTL unknowns taken as don't-care, because the
+  reference reader reports an unknown constant in cfm_top that has not been
+  traced to its source.
+
 ## Use
 
 The project needs the installed `signoff` command, which is its sign-off, and
