@@ -38,3 +38,8 @@ router_sdc_check = $(TOOLS_DIR)/sdc_check.sh '$(1)'
 EQUIVALENCE_TOOL_FILES = $(TOOLS_DIR)/eqcheck.sh $(TOOLS_DIR)/cfm.mk
 equivalence_run = EQ_TOP='$(1)' EQ_RTL='$(2)' EQ_NETLIST='$(3)' EQ_HINTS='$(4)' EQ_LIBS='$(SYNTH_LIBS)' \
   EQ_THREADS=$(TOOL_THREADS) $(TOOLS_DIR)/eqcheck.sh '$(5)'
+
+# $(call four_state_run,output folder,design files,bench files,tests) runs
+# testbench runs in the simulator's four states
+FOUR_STATE_TOOL_FILES = $(TOOLS_DIR)/four_state.sh $(TOOLS_DIR)/cfm.mk
+four_state_run = $(TOOLS_DIR)/four_state.sh '$(1)' '$(2)' '$(3)' $(4)
