@@ -43,8 +43,7 @@ The figures in this table come from the runs named in runs/.
 
 - Clock tree, skew schedule, routing, GDS, the corners TT and FF, power, IR
   drop, DRC and LVS have not been run, nor have the project's own scripts
-  for insertion delay, port skew, hold-buffer area and the four-state
-  simulation. The RTL is not frozen.
+  for insertion delay, port skew and hold-buffer area. The RTL is not frozen.
 - The cell count (107,701) is about twice the plan's estimate, because every
   bank keeps four in-flight entries of 256 bits; four banks, nearer 50,000
   cells, miss the one-update-per-cycle acceptance (runs/bank_count.rst).
@@ -67,11 +66,12 @@ rumur).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: function sign-off groups (lock, design, bench, mutants), the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and the floorplan check with its bad case |
+| `bash .ci/run` | the test command: function sign-off groups (lock, design, bench, mutants), the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, the floorplan check and the four-state simulation, each with its bad case |
 | `make synth`, `make floorplan`, `make place` | synthesis and the flow through placement into build/ |
 | `make equivalence` | the placed netlist against the RTL |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make function` | the function sign-off groups |
+| `make four-state` | the register and reset runs in four-state simulation, failing on any unknown control output |
 | `make model` | the protocol models, outside CI |
 | `tests/throughput/run.sh` | one million cycles of full-rate updates, outside CI |
 
