@@ -33,7 +33,7 @@ reason. A watchdog ends a run that does not finish in its time with
      - FIGURE accept_per_cycle (2,048-cycle window in CONFLATE) at least 1.0, drain_cycles_per_record (opening to closing fence) at most 4, live_latency_cycles at most 6, record gaps at most 4, the whole episode
      - throughput targets, DR-3, DR-4, DR-7, DR-12
    * - alternate
-     - strict two-bank alternation in CONFLATE: X Y, two and three instruments a bank, distinct instruments, then the same with stalls. Sixteen recurring instruments, two a bank on different slot indices, with banks b and b + 4 sharing both slot indices, in the orders W X X, X Z X Z and W A X (A on X's slot in another bank), then picked at random with one update in four repeating the one before, through four reopened episodes with stalls. Bursts of 18 updates to six dirty instruments of one bank, then 48 random updates over four of them, for every bank
+     - strict two-bank alternation in CONFLATE: X Y, two and three instruments a bank, distinct instruments, then the same with stalls. Sixteen recurring instruments, two a bank on different slot indices, with banks b and b + 4 sharing both slot indices, in the orders W X X, X Z X Z and W A X (A on X's slot in another bank), then picked at random with one update in four repeating the one before, through four reopened episodes with stalls. Bursts of 18 updates to six dirty instruments of one bank, then 48 random updates over four of them, for every bank. Three dirty instruments of each bank back to back, then a fold into the third with one of bid, ask or last left out of its mask, so that the field is kept from the third busy entry
      - s_axis_tready never low in CONFLATE, record gaps at most 4 in the drain, folds of long runs, every record of the recurring instruments and the bursts against the fold of its run
      - DR-6
    * - hot
