@@ -11,6 +11,9 @@ mut1         ff25308 25 of 30         16 of 20            eleven runs
 mut2         531bbfa 27 of 30         17 of 20            recurring instruments
                                                           on distinct slots,
                                                           folds in every bank
+mut3         d9b541d 28 of 30         17 of 20            folds into the third
+                                                          busy entry with a
+                                                          field kept
 ============ ======= ================ =================== ====================
 
 In mut1 a stuck-on write enable of the in-flight tags survived because the
@@ -21,7 +24,11 @@ the hot run drives update pairs one and two cycles apart in every bank, which
 catches an inverted bit of the high compare in the merge that meets the slot
 read.
 
-Survivors of mut2:
+In mut3 a fold into the third busy entry of each bank, with one of bid, ask
+and last left out of its mask, catches the inverted ask bit of the fold base
+in entry 2 of bank 7.
+
+Survivors of mut3:
 
 ============ ========== ===================================================
 Mutant       Draw       Cause
@@ -29,10 +36,6 @@ Mutant       Draw       Cause
 8            all        the CLOSE-state term inside the reopen condition is
                         redundant, because both uses already require CLOSE;
                         no output changes
-22           all        one ask bit of the fold base in entry 2 of bank 7;
-                        needs a fold into the third busy entry of that bank
-                        with the ask bit of the mask clear, which no run
-                        drives yet
 23           all        a held request's reset value in bank 3; the phantom
                         read and write after reset touch an unmarked slot
                         and end before any update reaches the bank

@@ -33,7 +33,7 @@ every timing figure below is an estimate.
 | Cycles per drained record, half-rate updates | at most 4 | 1.826 | sign-off bench, 531bbfa |
 | Live latency, port to port | at most 6 cycles | 6 | sign-off bench, 531bbfa |
 | Updates accepted per cycle, one million cycles, uniform keys | 1.0 | 1.000000 | throughput harness, 9fd5668 |
-| Mutants caught by the bench | 26 of 30 all, 14 of 20 control | 27 of 30, 17 of 20 | mut2, 531bbfa |
+| Mutants caught by the bench | 26 of 30 all, 14 of 20 control | 28 of 30, 17 of 20 | mut3, d9b541d |
 | Placed netlist equal to the RTL | equivalent | equivalent | place-2, 9fd5668 |
 | Insertion delay, skew schedule, hold buffers, IR drop, DRC, LVS | see the specification | not run yet | |
 
@@ -47,8 +47,8 @@ The figures in this table come from the runs named in runs/.
 - The cell count (107,701) is about twice the plan's estimate, because every
   bank keeps four in-flight entries of 256 bits; four banks, nearer 50,000
   cells, miss the one-update-per-cycle acceptance (runs/bank_count.rst).
-- Three drawn mutants survive (runs/mutants.rst); one of them (an ask bit of
-  a fold into the third busy entry of bank 7) is a test gap.
+- Two drawn mutants survive, and neither changes an output at the ports
+  (runs/mutants.rst).
 - The RTL assertion on the dirty count fails from a random register start
   before the first reset; sign-off's RTL runs start from zero and its
   netlist runs carry no assertions, so no check sees it, but the assertion
