@@ -6,12 +6,36 @@ set -e
 work=$(realpath -m "$1")
 rm -rf "$work"
 mkdir -p "$work/in"
-cp "$EQ_NETLIST" "$work/in/net.v"
 cp -r "$EQ_HINTS" "$work/in/stages"
+
+# Scan chains are stitched in the layout, so their outputs are taken off
+# both sides: off the reference by gatesyn, off the netlist by making each
+# such port an internal wire of the same width.
+removed=""
+for port in ${EQ_REMOVE_PORTS:-}; do removed="$removed --remove-port $port"; done
+python3 - "$EQ_NETLIST" "$work/in/net.v" "$EQ_TOP" ${EQ_REMOVE_PORTS:-} <<'PY'
+import re, sys
+source, target, top, ports = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
+text = open(source).read()
+header = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
+if not header:
+    sys.exit(f"no module {top} in {source}")
+names = [name.strip() for name in header.group(1).split(",")]
+for port in ports:
+    if port not in names:
+        sys.exit(f"no port {port} in module {top}")
+    text, count = re.subn(r"^(\s*)output(\s+\[\d+:\d+\])?\s+" + re.escape(port) + r";",
+                          r"\1wire\2 " + port + ";", text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"no output declaration of {port} in {source}")
+kept = ",\n    ".join(name for name in names if name not in ports)
+text = text[:header.start(1)] + "\n    " + kept + text[header.end(1):]
+open(target, "w").write(text)
+PY
 
 libs=""
 for lib in $EQ_LIBS; do libs="$libs --lib $lib"; done
-gatesyn ref --top "$EQ_TOP" $libs -o "$work/in/ref.v" --findings "$work/in/findings.txt" $EQ_RTL \
+gatesyn ref --top "$EQ_TOP" $libs $removed -o "$work/in/ref.v" --findings "$work/in/findings.txt" $EQ_RTL \
   > "$work/ref.log" 2>&1 || { cat "$work/ref.log"; exit 1; }
 
 # An x of the RTL (a read past the end of an array, say) lets the netlist
