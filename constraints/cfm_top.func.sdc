@@ -37,7 +37,15 @@ set_clock_groups -name functional -asynchronous -allow_paths \
 
 # Functional mode holds the scan clock muxes on the functional clocks and
 # keeps every scan flop on its functional data input.
-set_case_analysis 0 [get_ports {scan_mode scan_en}]
+set_case_analysis 0 [get_ports scan_mode]
+
+# The layout flow leaves scan_en free, so that timing repair also sees the
+# shift paths from flop to flop and pads their hold.
+set scan_en_free [expr {[info exists ::env(CFM_FLOW_SCAN_EN_FREE)] && $::env(CFM_FLOW_SCAN_EN_FREE)}]
+if {!$scan_en_free} {
+  # Functional mode keeps every scan flop on its functional data input.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # The scan clock is held low in functional mode and reaches no register.
 set_case_analysis 0 [get_ports scan_clk]
@@ -90,6 +98,28 @@ set_input_delay {*}$core -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+if {$scan_en_free} {
+  set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+  # scan_en changes only between shift and capture, at the pace of the
+  # 10 ns scan clock, so the flow repairs its hold and leaves its setup
+  # against core_clk, which no mode has, untimed.
+  set_false_path -setup -from [get_ports scan_en]
+
+  # Where a chain passes between the clock domains, shift is timed in
+  # shift mode, in which one clock feeds both trees.
+  foreach {launch capture} {core_clk apb_clk apb_clk core_clk} {
+    set scan_inputs {}
+    foreach pin [get_pins -of_objects [all_registers -clock $capture -edge_triggered -cells]] {
+      if {[get_property $pin name] eq "SI"} {
+        lappend scan_inputs $pin
+      }
+    }
+    if {[llength $scan_inputs] > 0} {
+      set_false_path -from [get_clocks $launch] -to $scan_inputs
+    }
+  }
+}
 
 # resets
 

@@ -42,10 +42,41 @@ export IO_PLACER_V = M5 M7
 export PLACE_DENSITY = 0.56
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(CFM_FLOW)/place_check.tcl
+
 export POST_DETAIL_PLACE_TCL = $(CFM_FLOW)/place_check.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CFM_FLOW)/place_check.tcl
 
 # routing layers, signals on M2 to M7 and power above
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# scan chains, stitched after global placement
+export POST_GLOBAL_PLACE_TCL = $(CFM_FLOW)/scan_stitch.tcl
+export CFM_SCAN_CHAINS = 16
+export CFM_SCAN_BANDS = 32
+export CFM_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export CFM_SCAN_LOCKUP = DLLx1_ASAP7_75t_L
+export CFM_FLOW_SCAN_EN_FREE = 1
+
+# corners for repair, slow and fast, with the macros' single view in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# clock tree: memories on early branches, repair after the SDC is read again
+export PRE_CTS_TCL = $(CFM_FLOW)/clock_tree_pre.tcl
+export POST_CTS_TCL = $(CFM_FLOW)/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CFM_FLOW_SDC = $(CFM_ROOT)/constraints/cfm_top.func.sdc
+export CFM_MEMORY_CLOCK = core_clk
+# intended clock offset of each memory, in ps before the flop mean
+export CFM_MEMORY_CLOCK_OFFSETS = fakeram_256x128 40 fakeregfile_128x64 0 fakeram7_2048x39 0
+export CFM_MEMORY_CLOCK_WINDOW = 30
+
+# tree nets above the leaves on M6 and M7
+export MIN_CLK_ROUTING_LAYER = M6
+
+# final report: the straps on M8 and M9 get the resistance of the extraction rules
+export PRE_FINAL_REPORT_TCL = $(CFM_FLOW)/final_rc.tcl

@@ -1,0 +1,107 @@
+# memory clock pins onto early branches, then timing repair on the built tree
+
+set block [ord::get_db_block]
+set offsets $::env(CFM_MEMORY_CLOCK_OFFSETS)
+set window $::env(CFM_MEMORY_CLOCK_WINDOW)
+estimate_parasitics -placement
+
+proc cfm_center_of {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc cfm_pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# ungated, uninverted branches below each memory clock root, with arrival
+set roots [lsort -unique [lmap entry $::cfm_memory_clocks {lindex $entry 2}]]
+set branches {}
+foreach root $roots {
+  set queue [list [list [$block findNet $root] 0]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set polarity -1
+      if {[regexp {^(BUF|HB)} $master]} {
+        set polarity $inverted
+      } elseif {[regexp {^INV} $master]} {
+        set polarity [expr {!$inverted}]
+      }
+      if {$polarity < 0} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] $polarity]
+        }
+      }
+    }
+    if {$driver eq "NULL" || $inverted} {
+      continue
+    }
+    lassign [cfm_center_of $driver] x y
+    dict set branches [$net getName] [list $root [get_property [cfm_pin_of $driver] arrival_max_rise] $x $y]
+  }
+}
+
+# mean arrival at the flops of the memory clock
+set sum 0.0
+set count 0
+foreach clock_pin [all_registers -clock [get_clocks $::env(CFM_MEMORY_CLOCK)] -edge_triggered -clock_pins] {
+  set sum [expr {$sum + [get_property $clock_pin arrival_max_rise]}]
+  incr count
+}
+if {$count == 0} {
+  utl::error FLW 972 "clock tree: no flop on $::env(CFM_MEMORY_CLOCK)"
+}
+set flop_mean [expr {$sum / $count}]
+utl::report [format "clock tree: mean clock arrival %.1f at %d flops of %s" $flop_mean $count $::env(CFM_MEMORY_CLOCK)]
+
+# each memory clock pin goes to the nearest branch that arrives within the
+# window before its intended arrival
+foreach entry $::cfm_memory_clocks {
+  lassign $entry inst_name pin_name root
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  set target [expr {$flop_mean - [dict get $offsets [[$inst getMaster] getName]]}]
+  lassign [cfm_center_of $iterm] pin_x pin_y
+  set best ""
+  set best_cost 1e30
+  dict for {net_name branch} $branches {
+    lassign $branch branch_root arrival x y
+    if {$branch_root ne $root || $arrival > $target || $arrival < $target - $window} {
+      continue
+    }
+    set cost [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$cost < $best_cost} {
+      set best $net_name
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 971 "clock tree: no branch of $root arrives within $window of $target for $inst_name/$pin_name"
+  }
+  $iterm connect [$block findNet $best]
+  utl::report [format "clock tree: %s/%s on %s, %.1f before the flop mean, %.1f um away" $inst_name $pin_name $best \
+    [expr {$flop_mean - [lindex [dict get $branches $best] 1]}] [ord::dbu_to_microns $best_cost]]
+}
+
+# port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(CFM_FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
