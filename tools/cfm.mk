@@ -43,3 +43,4 @@ equivalence_run = EQ_TOP='$(1)' EQ_RTL='$(2)' EQ_NETLIST='$(3)' EQ_HINTS='$(4)' 
 # testbench runs in the simulator's four states
 FOUR_STATE_TOOL_FILES = $(TOOLS_DIR)/four_state.sh $(TOOLS_DIR)/cfm.mk
 four_state_run = $(TOOLS_DIR)/four_state.sh '$(1)' '$(2)' '$(3)' $(4)
+include $(TOOLS_DIR)/scan_shift.mk
