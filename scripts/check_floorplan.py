@@ -7,6 +7,10 @@ import re
 import sys
 from pathlib import Path
 
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import scan_chains  # noqa: E402
+
 REGFILE = "fakeregfile_128x64"
 SLOT = "fakeram_256x128"
 FIFO = "fakeram7_2048x39"
@@ -138,9 +142,11 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--scan-netlist", help="the stitched netlist of the DEF, by default the .v file beside it")
     args = parser.parse_args()
+    scan_netlist = args.scan_netlist or str(Path(args.def_file).with_suffix(".v"))
 
-    for path in (args.def_file, args.netlist, args.config):
+    for path in (args.def_file, args.netlist, args.config, scan_netlist):
         if not Path(path).is_file():
             print(f"floorplan check: cannot read {path}", file=sys.stderr)
             return 2
@@ -280,14 +286,29 @@ def main():
     check.expect(scan > 0, "no scan flops")
     check.expect(plain == 0, f"{plain} flops have no scan input")
 
+    # scan chains, traced in the stitched netlist
+    try:
+        chains = scan_chains.trace(scan_netlist, scan_chains.lef_files(args.platform),
+                                   int(settings["CFM_SCAN_CHAINS"]))
+    except (scan_chains.NetlistError, KeyError, ValueError) as error:
+        check.expect(False, f"scan chains not traced in {scan_netlist}: {error}")
+    else:
+        lengths = chains.lengths or [0]
+        print(f"{len(chains.chains)} scan chains of {min(lengths)} to {max(lengths)} flops in {scan_netlist}, "
+              f"{sum(chain.lockups for chain in chains.chains)} lockup latches")
+        for text in chains.failures:
+            check.expect(False, f"scan: {text}")
+        check.expect(chains.scan_flops == scan,
+                     f"{chains.scan_flops} scan flops in {scan_netlist} and {scan} in the DEF")
+
     return report(check)
 
 
 def report(check):
-    for text in check.failures[:40]:
+    for text in check.failures[:60]:
         print(f"FAIL {text}")
-    if len(check.failures) > 40:
-        print(f"... and {len(check.failures) - 40} more")
+    if len(check.failures) > 60:
+        print(f"... and {len(check.failures) - 60} more")
     if check.failures:
         print(f"floorplan check: {len(check.failures)} failures")
         return 1
