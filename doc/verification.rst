@@ -92,6 +92,39 @@ are read from. In Verilator it is built with ``--binary --timing``. The four-sta
 simulator runs the same files. A run takes its name from ``+test`` and accepts
 ``+seed`` and ``+period_ns``.
 
+Coverage
+--------
+
+Line and branch coverage is measured on the RTL over all twelve runs together
+by the sign-off coverage check, which CI runs with the other function groups.
+The instances of a module count as one, and a branch is each arm of an if or
+a ``?:`` and each case item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20
+
+   * - Measure
+     - Covered
+     - Bar
+   * - Lines
+     - 689 of 689 (100%)
+     - 90%
+   * - Branches
+     - 320 of 320 (100%)
+     - 90%
+
+The figures were produced by
+``signoff run signoff/cfm_top.toml -j 4 --only coverage`` at commit 77d4009,
+with the runs listed above. No line or branch is excluded, and the sign-off
+configuration holds no coverage exclusion.
+
+Taken alone, every run except ``reset_sweep`` reaches more than 90% of the
+simulator's coverage points. Three points are reached by one run only: the
+accepted writes of LOW and BUF_THRESHOLD by ``registers``, and the saturation
+of the first-sequence offset by ``seq_jump``. A shortened version of either
+run must keep those cases.
+
 Limits
 ------
 
