@@ -31,6 +31,9 @@ synth_run = SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' 
 ROUTER_EXE = /usr/local/bin/laypnr
 ROUTER_VARS = OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(TOOL_THREADS)
 
+# hand-off views, one session a view, run by the router
+VIEWS_TOOL = $(ROUTER_EXE) -exit -no_init -threads 1
+
 # $(call router_sdc_check,log file) fails where the SDC named nothing
 router_sdc_check = $(TOOLS_DIR)/sdc_check.sh '$(1)'
 
