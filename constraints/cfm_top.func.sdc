@@ -105,20 +105,6 @@ if {$scan_en_free} {
   # 10 ns scan clock, so the flow repairs its hold and leaves its setup
   # against core_clk, which no mode has, untimed.
   set_false_path -setup -from [get_ports scan_en]
-
-  # Where a chain passes between the clock domains, shift is timed in
-  # shift mode, in which one clock feeds both trees.
-  foreach {launch capture} {core_clk apb_clk apb_clk core_clk} {
-    set scan_inputs {}
-    foreach pin [get_pins -of_objects [all_registers -clock $capture -edge_triggered -cells]] {
-      if {[get_property $pin name] eq "SI"} {
-        lappend scan_inputs $pin
-      }
-    }
-    if {[llength $scan_inputs] > 0} {
-      set_false_path -from [get_clocks $launch] -to $scan_inputs
-    }
-  }
 }
 
 # resets
@@ -170,3 +156,23 @@ set_false_path -hold -from [get_clocks apb_clk] -to $settings_registers
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $snapshot_registers
 # No hold check on the held snapshot between the unrelated clocks.
 set_false_path -hold -from [get_clocks core_clk] -to $snapshot_registers
+
+# scan paths between the domains
+
+# Where a scan chain passes from one clock domain to the other, the scan
+# input of the capturing flop is not selected in this mode, and shift mode
+# times the path with one clock on both trees. The lockup latches make the
+# launching side of each such path.
+foreach {launch capture} {core_clk apb_clk apb_clk core_clk} {
+  set scan_inputs {}
+  foreach pin [get_pins -of_objects [all_registers -clock $capture -edge_triggered -cells]] {
+    if {[get_property $pin name] eq "SI"} {
+      lappend scan_inputs $pin
+    }
+  }
+  # Synthesis reads this file before the flops have scan inputs.
+  if {[llength $scan_inputs] > 0} {
+    # Scan inputs of the other domain's flops are deselected in this mode.
+    set_false_path -from [get_clocks $launch] -to $scan_inputs
+  }
+}

@@ -51,8 +51,8 @@ core_clk at which tvalid and tready are both 1. Once m_axis_tvalid is 1, it stay
 1 and m_axis_tdata and m_axis_tuser stay unchanged until the beat is
 transferred. s_axis_tready may fall while s_axis_tvalid is 1. dma_fill_level is
 sampled every cycle and has no handshake. In functional operation scan_mode and
-scan_en are 0, scan_clk may be stopped, and scan_out is 0 until the scan
-chains are stitched.
+scan_en are 0, scan_clk may be stopped, and scan_out is 0, because the layout
+gates every chain's output with scan_mode.
 
 Records
 -------

@@ -24,7 +24,9 @@ scan_out[15:0]   out   16    chain outputs, one a chain
 ================ ===== ===== =========================================================
 
 All scan ports are placed on the south edge. Each scan_in[i] enters through a
-BUFx2 placed beside its pin, and each scan_out[i] leaves through another.
+BUFx2 placed beside its pin. Each scan_out[i] leaves through an AND2x2 beside
+its pin whose other input is scan_mode, so the scan outputs stay 0 in
+functional operation, as the RTL ties them.
 
 Shift mode
 ----------
@@ -76,8 +78,8 @@ Inversion
 
 The scan flops have only the inverted output QN, and SI of each element is
 driven from the QN of the one before. A chain inverts once for each flop and
-once for each inverter on its nets. Lockup latches and the port buffers do not
-invert. With 1,283 flops and an even number of inverters, chains 0 to 14 invert,
+once for each inverter on its nets. Lockup latches, the port buffers and the
+output gates do not invert. With 1,283 flops and an even number of inverters, chains 0 to 14 invert,
 and chain 15 with 1,284 flops does not.
 
 Chains of the routed netlist
@@ -116,7 +118,8 @@ Chain tracing
 
 ``scripts/scan_chains.py`` reads the gate-level netlist and the pin directions
 of the kit's LEF views. It follows every SI pin, lockup D pin and scan_out port
-back through buffers and inverters to the element that drives it, then walks
+back through buffers and inverters to the element that drives it (from a
+scan_out port also through the AND gate with scan_mode), then walks
 each chain forward from its scan_in port. The clock domain of a flop is the root
 of its clock net, traced back through buffers, inverters and clock gates. Timing
 repair clones the clock muxes, so a root cell is identified by the ports behind

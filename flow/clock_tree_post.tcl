@@ -66,8 +66,10 @@ if {$count == 0} {
 set flop_mean [expr {$sum / $count}]
 utl::report [format "clock tree: mean clock arrival %.1f at %d flops of %s" $flop_mean $count $::env(CFM_MEMORY_CLOCK)]
 
-# each memory clock pin goes to the nearest branch that arrives within the
-# window before its intended arrival
+# each memory clock pin goes to the branch that best joins nearness and
+# arrival: a micron of wire counts as much as CFM_MEMORY_CLOCK_PS_PER_UM of
+# arrival away from the intended one, within the window around it
+set weight $::env(CFM_MEMORY_CLOCK_PS_PER_UM)
 foreach entry $::cfm_memory_clocks {
   lassign $entry inst_name pin_name root
   set inst [$block findInst $inst_name]
@@ -78,13 +80,15 @@ foreach entry $::cfm_memory_clocks {
   set best_cost 1e30
   dict for {net_name branch} $branches {
     lassign $branch branch_root arrival x y
-    if {$branch_root ne $root || $arrival > $target || $arrival < $target - $window} {
+    if {$branch_root ne $root || abs($arrival - $target) > $window} {
       continue
     }
-    set cost [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set cost [expr {$weight * $distance + abs($arrival - $target)}]
     if {$cost < $best_cost} {
       set best $net_name
       set best_cost $cost
+      set best_distance $distance
     }
   }
   if {$best eq ""} {
@@ -92,8 +96,63 @@ foreach entry $::cfm_memory_clocks {
   }
   $iterm connect [$block findNet $best]
   utl::report [format "clock tree: %s/%s on %s, %.1f before the flop mean, %.1f um away" $inst_name $pin_name $best \
-    [expr {$flop_mean - [lindex [dict get $branches $best] 1]}] [ord::dbu_to_microns $best_cost]]
+    [expr {$flop_mean - [lindex [dict get $branches $best] 1]}] $best_distance]
 }
+
+# shift mode: the APB tree waits for the core tree
+#
+# In shift mode scan_clk reaches both trees through their clock muxes, and
+# the shift paths between the domains and the APB ports need both trees to
+# arrive together. Delay buffers go in front of the scan inputs of the APB
+# clock mux and its copies, so that functional mode does not see them. The
+# arrivals are measured with scan_clk let through the muxes for the time.
+proc cfm_mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 973 "clock tree: no clock arrival at the registers of the shift balance"
+  }
+  return [expr {$sum / $count}]
+}
+
+set apb_clock_pins [all_registers -clock [get_clocks apb_clk] -edge_triggered -clock_pins]
+set core_clock_pins [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins]
+set mux_scan_pins {}
+foreach inst [$block getInsts] {
+  if {[string match AO22* [[$inst getMaster] getName]] && [string match *apb_clock_mux* [$inst getName]]} {
+    lappend mux_scan_pins "[$inst getName]/$::env(CFM_SHIFT_MUX_SCAN_PIN)"
+  }
+}
+if {[llength $mux_scan_pins] == 0} {
+  utl::error FLW 974 "clock tree: no APB clock mux found"
+}
+
+set_case_analysis 1 [get_ports scan_mode]
+unset_case_analysis [get_ports scan_clk]
+create_clock -name shift_balance -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks shift_balance]
+set step 0
+set gap [expr {[cfm_mean_arrival $core_clock_pins] - [cfm_mean_arrival $apb_clock_pins]}]
+utl::report [format "clock tree: in shift mode the APB tree arrives %.1f before the core tree" $gap]
+while {$gap > $::env(CFM_SHIFT_BALANCE_TOLERANCE) && $step < $::env(CFM_SHIFT_BALANCE_STEPS)} {
+  set delay [insert_buffer -buffer_cell $::env(CFM_SHIFT_DELAY_CELL) -load_pins [get_pins $mux_scan_pins] \
+    -load_pins_on_diff_nets -buffer_name shift_delay_$step -net_name shift_delay_$step]
+  set_dont_touch $delay
+  incr step
+  estimate_parasitics -placement
+  set gap [expr {[cfm_mean_arrival $core_clock_pins] - [cfm_mean_arrival $apb_clock_pins]}]
+}
+utl::report [format "clock tree: %d delay buffers before the APB clock mux, %.1f left between the trees in shift mode" $step $gap]
+delete_clock [get_clocks shift_balance]
+set_case_analysis 0 [get_ports {scan_clk scan_mode}]
+global_connect
 
 # port budgets follow the built tree
 set ::clock_tree_built 1

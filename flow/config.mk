@@ -55,6 +55,7 @@ export POST_GLOBAL_PLACE_TCL = $(CFM_FLOW)/scan_stitch.tcl
 export CFM_SCAN_CHAINS = 16
 export CFM_SCAN_BANDS = 32
 export CFM_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export CFM_SCAN_OUTPUT_GATE = AND2x2_ASAP7_75t_L
 export CFM_SCAN_LOCKUP = DLLx1_ASAP7_75t_L
 export CFM_FLOW_SCAN_EN_FREE = 1
 
@@ -73,10 +74,17 @@ export CFM_FLOW_SDC = $(CFM_ROOT)/constraints/cfm_top.func.sdc
 export CFM_MEMORY_CLOCK = core_clk
 # intended clock offset of each memory, in ps before the flop mean
 export CFM_MEMORY_CLOCK_OFFSETS = fakeram_256x128 40 fakeregfile_128x64 0 fakeram7_2048x39 0
-export CFM_MEMORY_CLOCK_WINDOW = 30
+export CFM_MEMORY_CLOCK_WINDOW = 40
+export CFM_MEMORY_CLOCK_PS_PER_UM = 1.0
 
 # tree nets above the leaves on M6 and M7
 export MIN_CLK_ROUTING_LAYER = M6
 
 # final report: the straps on M8 and M9 get the resistance of the extraction rules
 export PRE_FINAL_REPORT_TCL = $(CFM_FLOW)/final_rc.tcl
+
+# shift mode: delay cells in front of the scan input of the APB clock mux
+export CFM_SHIFT_MUX_SCAN_PIN = B1
+export CFM_SHIFT_DELAY_CELL = BUFx4_ASAP7_75t_L
+export CFM_SHIFT_BALANCE_TOLERANCE = 12
+export CFM_SHIFT_BALANCE_STEPS = 40

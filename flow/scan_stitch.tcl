@@ -15,9 +15,21 @@ set db [ord::get_db]
 set chain_count $::env(CFM_SCAN_CHAINS)
 set band_count $::env(CFM_SCAN_BANDS)
 set buffer_master [$db findMaster $::env(CFM_SCAN_PORT_BUFFER)]
+set gate_master [$db findMaster $::env(CFM_SCAN_OUTPUT_GATE)]
 set lockup_master [$db findMaster $::env(CFM_SCAN_LOCKUP)]
-if {$buffer_master eq "NULL" || $lockup_master eq "NULL"} {
-  utl::error FLW 960 "scan stitch: no master $::env(CFM_SCAN_PORT_BUFFER) or $::env(CFM_SCAN_LOCKUP)"
+if {$buffer_master eq "NULL" || $gate_master eq "NULL" || $lockup_master eq "NULL"} {
+  utl::error FLW 960 "scan stitch: no master $::env(CFM_SCAN_PORT_BUFFER), $::env(CFM_SCAN_OUTPUT_GATE) or $::env(CFM_SCAN_LOCKUP)"
+}
+
+# scan_mode behind its port buffer, which gates the scan outputs
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+set scan_mode_loads [$scan_mode_net getITerms]
+if {[llength $scan_mode_loads] == 1 && [string match BUF* [[[[lindex $scan_mode_loads 0] getInst] getMaster] getName]]} {
+  foreach iterm [[[lindex $scan_mode_loads 0] getInst] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set scan_mode_net [$iterm getNet]
+    }
+  }
 }
 
 proc cfm_driver_of {net} {
@@ -205,7 +217,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend names [$flop getName]
   }
 
-  # last flop, through a buffer beside the port, to the scan output port
+  # last flop, through an AND gate with scan_mode beside the port, to the
+  # scan output port, which so stays 0 in functional operation
   set out_net [$out_bterm getNet]
   if {$out_net eq "NULL"} {
     set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
@@ -219,8 +232,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       utl::error FLW 965 "scan stitch: scan_out\[$chain\] is driven by [$inst getName]"
     }
   }
-  set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  set out_buffer [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   [$out_buffer findITerm A] connect $previous
+  [$out_buffer findITerm B] connect $scan_mode_net
   [$out_buffer findITerm Y] connect $out_net
   set port_box [$out_bterm getBBox]
   cfm_place_at $out_buffer [$port_box xMin] [[[ord::get_db_block] getCoreArea] yMin]
@@ -233,6 +247,6 @@ close $chain_file
 set chained_lengths [lmap members $chains {llength $members}]
 utl::report "scan stitch: $flop_count flops on $chain_count chains of [tcl::mathfunc::min {*}$chained_lengths] to [tcl::mathfunc::max {*}$chained_lengths], $lockups lockup latches"
 
-# supplies of the new buffers and latches
+# supplies of the new buffers, gates and latches
 global_connect
 source [file join [file dirname [info script]] place_check.tcl]

@@ -10,6 +10,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x")
 LATCH = re.compile(r"^(DLL|DHL)x")
 BUFFER = re.compile(r"^(BUFx|HB\dx|CKBUF)")
 INVERTER = re.compile(r"^(INVx|CKINV)")
+OUTPUT_GATE = re.compile(r"^AND2x")
 CLOCK_GATE = re.compile(r"^ICGx")
 FIRST_STAGE = re.compile(r"_sync\.stage\[0\]")
 
@@ -214,7 +215,7 @@ class Tracer:
         nets = self.netlist.cells[instance][1].get(pin, [])
         return nets[0] if len(nets) == 1 else None
 
-    def back(self, net, entry=None, through_gates=False):
+    def back(self, net, entry=None, through_gates=False, through_output_gate=False):
         """Follows net back through buffers and inverters to the element that drives it.
 
         Returns kind, name, output pin (the master for logic), inversions and
@@ -243,6 +244,12 @@ class Tracer:
             elif through_gates and CLOCK_GATE.match(master):
                 entry = (instance, "CLK")
                 net = self.pin_net(instance, "CLK")
+            elif through_output_gate and OUTPUT_GATE.match(master) and self.gated_by_scan_mode(instance):
+                # the scan output gate: the chain enters on the input that scan_mode does not drive
+                pin = self.gated_by_scan_mode(instance)
+                entry = (instance, pin)
+                net = self.pin_net(instance, pin)
+                through_output_gate = False
             elif SCAN_FLOP.match(master):
                 return "flop", instance, pin, inversions, entry
             elif LATCH.match(master):
@@ -250,6 +257,15 @@ class Tracer:
             else:
                 return "logic", instance, master, inversions, entry
         raise NetlistError(f"net {display(net)} is driven through more than 256 buffers")
+
+    def gated_by_scan_mode(self, instance):
+        """Names the other input of a two-input AND gate whose one input is scan_mode."""
+        inputs = {pin: self.pin_net(instance, pin) for pin in ("A", "B")}
+        for pin, other in (("A", "B"), ("B", "A")):
+            source = self.back(inputs[other])
+            if source[0] == "port" and source[1] == "scan_mode" and source[3] % 2 == 0:
+                return pin
+        return None
 
     def clock_domain(self, instance):
         net = self.pin_net(instance, "CLK")
@@ -341,7 +357,7 @@ def trace(netlist_path, lef_paths, chain_count=None):
             sources[name] = source
             sinks.setdefault((source[0], source[1]), []).append((kind, name, source[3], source[4]))
     for port in out_ports:
-        source = tracer.back(port, ("port", port))
+        source = tracer.back(port, ("port", port), through_output_gate=True)
         sinks.setdefault((source[0], source[1]), []).append(("port", port, source[3], source[4]))
 
     # chains from each scan input port
