@@ -21,6 +21,10 @@ export SDC_FILE = $(CFM_SYNTH)/cfm_top.sdc
 # floorplan
 export CFM_UTILIZATION = 54
 export CFM_ASPECT_RATIO = 1.3
+# outline fixed at RTL freeze, from 13,308.4 um2 of synthesized cells and
+# 26,982.2 um2 of macros at 54% and 1.3:1
+export CFM_CORE_WIDTH = 311.472
+export CFM_CORE_HEIGHT = 239.760
 export CFM_CORE_MARGIN = 1.08
 export CFM_MACRO_HALO = 2
 export CFM_MIN_ROW_WIDTH = 14

@@ -31,6 +31,14 @@ set core_height [expr {$core_area / $core_width}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
+# The outline was fixed at RTL freeze. The netlist's own outline is still
+# reported, so that a change of the RTL shows how far it moves the target.
+if {[info exists ::env(CFM_CORE_WIDTH)] && $::env(CFM_CORE_WIDTH) ne ""} {
+  utl::report [format "floorplan: the netlist alone would give a core of %.3f x %.3f um" $core_width $core_height]
+  set core_width $::env(CFM_CORE_WIDTH)
+  set core_height $::env(CFM_CORE_HEIGHT)
+}
+
 set margin $::env(CFM_CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

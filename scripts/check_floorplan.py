@@ -171,6 +171,11 @@ def main():
         check.expect(covers(core, (x0, y, x1, y + 0.27)), f"row at {x0:.3f} {y:.3f} lies outside the core")
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     print(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, core {core_width:.3f} x {core_height:.3f} um")
+    if settings.get("CFM_CORE_WIDTH"):
+        frozen = (float(settings["CFM_CORE_WIDTH"]), float(settings["CFM_CORE_HEIGHT"]))
+        check.expect(abs(core_width - frozen[0]) <= TOLERANCE and abs(core_height - frozen[1]) <= TOLERANCE,
+                     f"core {core_width:.3f} x {core_height:.3f} um, the frozen outline is "
+                     f"{frozen[0]:.3f} x {frozen[1]:.3f} um")
 
     # utilization at the floorplan, from the synthesized netlist
     macros = [(name, master, where) for name, master, where in components if master in MACROS]
