@@ -7,6 +7,10 @@ THREADS ?= 8
 
 -include tools/cfm.mk
 -include flow/flow.mk
+-include flow/clock_checks.mk
+include flow/scan_checks.mk
+-include flow/handoff.mk
+-include flow/checks.mk
 -include model/model.mk
 
 .PHONY: all ci function early-check signoff clean
@@ -15,13 +19,34 @@ all: place
 
 # sign-off function groups, as CI runs them
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 ci:
 	bash .ci/run
 
 clean:
 	rm -rf $(BUILD)/*
+
+# full sign-off: the flow to GDS, the sign-off command in every group, then
+# the project's own checks; every one runs, and any failure fails the target
+SIGNOFF_OWN_CHECKS = equivalence-routed scan-chains scan-shift clock-check cell-check four-state
+
+signoff: final
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/own_checks.txt
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/cfm_top > $(BUILD)/signoff/cfm_top.log 2>&1; \
+	code=$$?; tail -n 1 $(BUILD)/signoff/cfm_top.log; \
+	if [ $$code -ne 0 ]; then status=1; fi; \
+	echo "signoff run: exit $$code" >> $(BUILD)/signoff/own_checks.txt; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1; then \
+	    echo "$$check: pass" | tee -a $(BUILD)/signoff/own_checks.txt; \
+	  else \
+	    echo "$$check: FAIL, see $(BUILD)/signoff/$$check.log" | tee -a $(BUILD)/signoff/own_checks.txt; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # four-state simulation: no control output unknown after reset
 FOUR_STATE_DESIGN = rtl/cfm_pkg.sv $(filter-out rtl/cfm_pkg.sv,$(sort $(wildcard rtl/*.sv))) \

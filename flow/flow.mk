@@ -41,7 +41,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place picture early equivalence equivalence-routed power-sources floorplan-check floorplan-check-bad cts route final FORCE
+.PHONY: synth floorplan place picture picture-routed early equivalence equivalence-routed power-sources floorplan-check floorplan-check-bad cts route final FORCE
 FORCE:
 
 # synthesis
@@ -119,7 +119,7 @@ FLOORPLAN_CHECK = python3 $(CFM_ROOT)/scripts/check_floorplan.py --config $(CFM_
   --platform $(FLOW_HOME)/platforms/asap7
 
 floorplan-check: $(FLOW_DIR)/placed.def
-	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/placed.def --netlist $(SYNTH_DIR)/$(TOP).v
+	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/placed.def --netlist $(SYNTH_DIR)/$(TOP).v --scan-netlist $(FLOW_DIR)/placed.v
 
 # the check must reject a small floorplan that breaks its rules
 floorplan-check-bad:
@@ -177,3 +177,9 @@ $(FLOW_STAMPS)/equivalence_routed.pass: $(FLOW_STAMPS)/equivalence_routed.sha
 # the power grid changes; the file is committed
 power-sources: $(FINAL_GDS)
 	python3 $(CFM_ROOT)/scripts/power_sources.py --def $(FINAL_DEF) -o $(CFM_ROOT)/signoff/cfm_top.power.toml
+
+# a picture of the routed design, for review
+picture-routed: $(FLOW_DIR)/routed.png
+
+$(FLOW_DIR)/routed.png: $(FINAL_GDS)
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) CFM_DEF=$(FINAL_DEF) CFM_IMAGE=$@ openroad -exit $(CFM_ROOT)/flow/picture.tcl

@@ -1,4 +1,4 @@
-# picture of a placed DEF, for review; run by openroad with QT_QPA_PLATFORM=offscreen
+# picture of a DEF, for review; run by openroad with QT_QPA_PLATFORM=offscreen
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -10,9 +10,17 @@ foreach macro {fakeregfile_128x64 fakeram_256x128 fakeram7_2048x39} {
 }
 read_def $::env(CFM_DEF)
 
+# layers listed in CFM_SHOWN_LAYERS stay visible
+set shown {}
+if {[info exists ::env(CFM_SHOWN_LAYERS)]} {
+  set shown $::env(CFM_SHOWN_LAYERS)
+}
 set options {}
 foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9
     Misc/Instances/Names} {
+  if {[lsearch -exact $shown [file tail $control]] >= 0} {
+    continue
+  }
   lappend options -display_option [list $control false]
 }
 save_image -resolution 0.25 {*}$options $::env(CFM_IMAGE)

@@ -1,10 +1,15 @@
-include = "signoff/cfm_top.limits.toml"
+include = ["signoff/cfm_top.limits.toml", "signoff/cfm_top.power.toml"]
 design = "design.json"
 patience = 2
 
+[vars]
+routed = "build/flow/orfs/results/asap7/cfm_top/base"
+synthesized = "build/synth"
+
 [files]
-synth = "build/synth/cfm_top.v"
-def = "build/flow/placed.def"
+synth = "$synthesized/cfm_top.v"
+def = "$routed/6_final.def"
+gds = "$routed/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -52,3 +57,13 @@ reason = "buses held stable by the handshake while the synchronized request or a
 what = "unread_input"
 names = ["apb_paddr[1]", "apb_paddr[0]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word aligned and 16 bits wide at most, as the register map gives"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the core clock domain to the APB clock domain"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tuser[2]", "m_axis_tuser[3]"]
+reason = "bits [3:2] of the egress side band are zero by the interface definition"
