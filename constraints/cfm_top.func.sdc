@@ -161,8 +161,8 @@ set_false_path -hold -from [get_clocks core_clk] -to $snapshot_registers
 
 # Where a scan chain passes from one clock domain to the other, the scan
 # input of the capturing flop is not selected in this mode, and shift mode
-# times the path with one clock on both trees. The lockup latches make the
-# launching side of each such path.
+# times the path with one clock on both trees. Such a path is bound like
+# the other crossings, from the lockup latch that launches it.
 foreach {launch capture} {core_clk apb_clk apb_clk core_clk} {
   set scan_inputs {}
   foreach pin [get_pins -of_objects [all_registers -clock $capture -edge_triggered -cells]] {
@@ -172,7 +172,9 @@ foreach {launch capture} {core_clk apb_clk apb_clk core_clk} {
   }
   # Synthesis reads this file before the flops have scan inputs.
   if {[llength $scan_inputs] > 0} {
-    # Scan inputs of the other domain's flops are deselected in this mode.
-    set_false_path -from [get_clocks $launch] -to $scan_inputs
+    # The lockup latch into the other domain's scan input is bound to one core_clk period.
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to $scan_inputs
+    # No hold check on the deselected scan input between the unrelated clocks.
+    set_false_path -hold -from [get_clocks $launch] -to $scan_inputs
   }
 }

@@ -14,44 +14,47 @@ proc cfm_pin_of {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# ungated, uninverted branches below each memory clock root, with arrival
-set roots [lsort -unique [lmap entry $::cfm_memory_clocks {lindex $entry 2}]]
+# ungated, uninverted branches of the memory clock, with their arrival
+#
+# The walk starts at the clock's port, because the tree builder copies the
+# clock mux and splits the tree among the copies. It passes through every
+# cell but registers, latches, clock gates and macros.
+set source_net [[$block findBTerm [get_full_name [get_property [get_clocks $::env(CFM_MEMORY_CLOCK)] sources]]] getNet]
 set branches {}
-foreach root $roots {
-  set queue [list [list [$block findNet $root] 0]]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue entry]
-    lassign $entry net inverted
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set polarity -1
-      if {[regexp {^(BUF|HB)} $master]} {
-        set polarity $inverted
-      } elseif {[regexp {^INV} $master]} {
-        set polarity [expr {!$inverted}]
-      }
-      if {$polarity < 0} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [list [$output getNet] $polarity]
-        }
-      }
-    }
-    if {$driver eq "NULL" || $inverted} {
+set queue [list [list $source_net 0]]
+set seen {}
+while {[llength $queue] > 0} {
+  set queue [lassign $queue entry]
+  lassign $entry net inverted
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
       continue
     }
-    lassign [cfm_center_of $driver] x y
-    dict set branches [$net getName] [list $root [get_property [cfm_pin_of $driver] arrival_max_rise] $x $y]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL|ICG|ASYNC)} [$master getName]]} {
+      continue
+    }
+    set polarity [expr {[regexp {^INV} [$master getName]] ? !$inverted : $inverted}]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [list [$output getNet] $polarity]
+      }
+    }
   }
+  if {$driver eq "NULL" || $inverted} {
+    continue
+  }
+  lassign [cfm_center_of $driver] x y
+  dict set branches [$net getName] [list [get_property [cfm_pin_of $driver] arrival_max_rise] $x $y]
 }
+utl::report "clock tree: [dict size $branches] ungated branches of $::env(CFM_MEMORY_CLOCK)"
 
 # mean arrival at the flops of the memory clock
 set sum 0.0
@@ -70,17 +73,21 @@ utl::report [format "clock tree: mean clock arrival %.1f at %d flops of %s" $flo
 # arrival: a micron of wire counts as much as CFM_MEMORY_CLOCK_PS_PER_UM of
 # arrival away from the intended one, within the window around it
 set weight $::env(CFM_MEMORY_CLOCK_PS_PER_UM)
+set buffer_delay $::env(CFM_MEMORY_CLOCK_BUFFER_DELAY)
+set memory_buffers {}
+set memory_pins {}
 foreach entry $::cfm_memory_clocks {
   lassign $entry inst_name pin_name root
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
-  set target [expr {$flop_mean - [dict get $offsets [[$inst getMaster] getName]]}]
+  set intent [expr {$flop_mean - [dict get $offsets [[$inst getMaster] getName]]}]
+  set target [expr {$intent - $buffer_delay}]
   lassign [cfm_center_of $iterm] pin_x pin_y
   set best ""
   set best_cost 1e30
   dict for {net_name branch} $branches {
-    lassign $branch branch_root arrival x y
-    if {$branch_root ne $root || abs($arrival - $target) > $window} {
+    lassign $branch arrival x y
+    if {abs($arrival - $target) > $window} {
       continue
     }
     set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
@@ -92,11 +99,65 @@ foreach entry $::cfm_memory_clocks {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 971 "clock tree: no branch of $root arrives within $window of $target for $inst_name/$pin_name"
+    utl::error FLW 971 "clock tree: no branch arrives within $window of $target for $inst_name/$pin_name"
   }
+  # A buffer beside the branch's driver drives the memory pin, so that the
+  # wire to the macro does not load the branch and slow its flops.
   $iterm connect [$block findNet $best]
-  utl::report [format "clock tree: %s/%s on %s, %.1f before the flop mean, %.1f um away" $inst_name $pin_name $best \
-    [expr {$flop_mean - [lindex [dict get $branches $best] 1]}] $best_distance]
+  lassign [dict get $branches $best] arrival x y
+  set buffer [insert_buffer -buffer_cell $::env(CFM_MEMORY_CLOCK_BUFFER) -load_pins [cfm_pin_of $iterm] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name memory_clock_[llength $memory_buffers] -net_name memory_clock_[llength $memory_buffers]]
+  set_dont_touch $buffer
+  lappend memory_buffers $buffer
+  lappend memory_pins [list $iterm [cfm_pin_of $iterm] $intent]
+  utl::report [format "clock tree: %s/%s behind a buffer on %s, which arrives %.1f before the flop mean, %.1f um away" \
+    $inst_name $pin_name $best [expr {$flop_mean - $arrival}] $best_distance]
+}
+
+# The buffer and its wire take longer than the estimate. Each buffer moves
+# to the branch that makes up for the delay measured behind it, in a few
+# rounds, since the move changes that delay too.
+for {set round 0} {$round < $::env(CFM_MEMORY_CLOCK_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  foreach entry $memory_pins {
+    lassign $entry iterm pin intent
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    set input [$buffer findITerm A]
+    set branch [dict get $branches [[$input getNet] getName]]
+    set behind [expr {[get_property $pin arrival_max_rise] - [lindex $branch 0]}]
+    lassign [cfm_center_of $iterm] pin_x pin_y
+    set best ""
+    set best_cost 1e30
+    dict for {net_name candidate} $branches {
+      lassign $candidate arrival x y
+      if {abs($arrival + $behind - $intent) > $window} {
+        continue
+      }
+      set cost [expr {$weight * [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] + abs($arrival + $behind - $intent)}]
+      if {$cost < $best_cost} {
+        set best $net_name
+        set best_cost $cost
+      }
+    }
+    if {$best ne "" && $best ne [[$input getNet] getName]} {
+      $buffer setDoNotTouch 0
+      $input disconnect
+      $input connect [$block findNet $best]
+      lassign [dict get $branches $best] arrival x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+    }
+  }
+}
+
+# arrival at each memory clock pin against its intent
+estimate_parasitics -placement
+foreach entry $memory_pins {
+  lassign $entry iterm pin intent
+  utl::report [format "clock tree: %s arrives %.1f from its intent, %.1f before the flop mean" [get_full_name $pin] \
+    [expr {[get_property $pin arrival_max_rise] - $intent}] [expr {$flop_mean - [get_property $pin arrival_max_rise]}]]
 }
 
 # shift mode: the APB tree waits for the core tree

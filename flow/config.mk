@@ -79,7 +79,10 @@ export CFM_MEMORY_CLOCK = core_clk
 # intended clock offset of each memory, in ps before the flop mean
 export CFM_MEMORY_CLOCK_OFFSETS = fakeram_256x128 40 fakeregfile_128x64 0 fakeram7_2048x39 0
 export CFM_MEMORY_CLOCK_WINDOW = 40
-export CFM_MEMORY_CLOCK_PS_PER_UM = 1.0
+export CFM_MEMORY_CLOCK_PS_PER_UM = 0.5
+export CFM_MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export CFM_MEMORY_CLOCK_BUFFER_DELAY = 25
+export CFM_MEMORY_CLOCK_ROUNDS = 3
 
 # tree nets above the leaves on M6 and M7
 export MIN_CLK_ROUTING_LAYER = M6
