@@ -29,7 +29,10 @@ synth_run = SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' 
 
 # the router runs the stock flow's stages
 ROUTER_EXE = /usr/local/bin/laypnr
-ROUTER_VARS = OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(TOOL_THREADS)
+# The tree builder would copy the clock muxes and split the tree among the
+# copies, and scan_clk would then reach the copies unbalanced in shift mode;
+# -no_gate_clones keeps one mux for each domain.
+ROUTER_VARS = OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(TOOL_THREADS) CTS_ARGS='-no_gate_clones'
 
 # hand-off views, one session a view, run by the router
 VIEWS_TOOL = $(ROUTER_EXE) -exit -no_init -threads 1
