@@ -31,19 +31,24 @@ clean:
 # the project's own checks; every one runs, and any failure fails the target
 SIGNOFF_OWN_CHECKS = equivalence-routed scan-chains scan-shift clock-check cell-check four-state
 
+# The sign-off command reads the layout of FLOW_DIR, so that a flow run in
+# another folder can be signed off beside the main one.
+SIGNOFF_DIR ?= $(BUILD)/signoff
+SIGNOFF_VARS = -D routed=$(FLOW_RESULTS) -D synthesized=$(SYNTH_DIR)
+
 signoff: final
-	@mkdir -p $(BUILD)/signoff
-	@rm -f $(BUILD)/signoff/own_checks.txt
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(SIGNOFF_DIR)/own_checks.txt
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/cfm_top > $(BUILD)/signoff/cfm_top.log 2>&1; \
-	code=$$?; tail -n 1 $(BUILD)/signoff/cfm_top.log; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_VARS) --out $(SIGNOFF_DIR)/cfm_top > $(SIGNOFF_DIR)/cfm_top.log 2>&1; \
+	code=$$?; tail -n 1 $(SIGNOFF_DIR)/cfm_top.log; \
 	if [ $$code -ne 0 ]; then status=1; fi; \
-	echo "signoff run: exit $$code" >> $(BUILD)/signoff/own_checks.txt; \
+	echo "signoff run: exit $$code" >> $(SIGNOFF_DIR)/own_checks.txt; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1; then \
-	    echo "$$check: pass" | tee -a $(BUILD)/signoff/own_checks.txt; \
+	  if $(MAKE) --no-print-directory $$check FLOW_DIR=$(FLOW_DIR) > $(SIGNOFF_DIR)/$$check.log 2>&1; then \
+	    echo "$$check: pass" | tee -a $(SIGNOFF_DIR)/own_checks.txt; \
 	  else \
-	    echo "$$check: FAIL, see $(BUILD)/signoff/$$check.log" | tee -a $(BUILD)/signoff/own_checks.txt; status=1; \
+	    echo "$$check: FAIL, see $(SIGNOFF_DIR)/$$check.log" | tee -a $(SIGNOFF_DIR)/own_checks.txt; status=1; \
 	  fi; \
 	done; \
 	exit $$status

@@ -101,12 +101,13 @@ foreach entry $::cfm_memory_clocks {
   if {$best eq ""} {
     utl::error FLW 971 "clock tree: no branch arrives within $window of $target for $inst_name/$pin_name"
   }
-  # A buffer beside the branch's driver drives the memory pin, so that the
-  # wire to the macro does not load the branch and slow its flops.
+  # A buffer beside the memory pin drives it, so that the branch sees a
+  # small load in place of the macro's clock pin, and the buffer's own delay
+  # stays the same wherever its branch lies.
   $iterm connect [$block findNet $best]
   lassign [dict get $branches $best] arrival x y
   set buffer [insert_buffer -buffer_cell $::env(CFM_MEMORY_CLOCK_BUFFER) -load_pins [cfm_pin_of $iterm] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
     -buffer_name memory_clock_[llength $memory_buffers] -net_name memory_clock_[llength $memory_buffers]]
   set_dont_touch $buffer
   lappend memory_buffers $buffer
@@ -115,9 +116,9 @@ foreach entry $::cfm_memory_clocks {
     $inst_name $pin_name $best [expr {$flop_mean - $arrival}] $best_distance]
 }
 
-# The buffer and its wire take longer than the estimate. Each buffer moves
-# to the branch that makes up for the delay measured behind it, in a few
-# rounds, since the move changes that delay too.
+# The buffer and the wire to it take longer than the estimate. Each buffer
+# moves to the branch that makes up for the delay measured behind it, in a
+# few rounds, since the move changes that delay too.
 for {set round 0} {$round < $::env(CFM_MEMORY_CLOCK_ROUNDS)} {incr round} {
   estimate_parasitics -placement
   foreach entry $memory_pins {
@@ -144,9 +145,6 @@ for {set round 0} {$round < $::env(CFM_MEMORY_CLOCK_ROUNDS)} {incr round} {
       $buffer setDoNotTouch 0
       $input disconnect
       $input connect [$block findNet $best]
-      lassign [dict get $branches $best] arrival x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
       $buffer setDoNotTouch 1
     }
   }

@@ -11,7 +11,7 @@ SHIFT_SDC = constraints/cfm_top.shift.sdc
 EARLY_CONFIG ?= signoff/cfm_top.toml
 
 SYNTH_DIR = $(CFM_ROOT)/build/synth
-FLOW_DIR = $(CFM_ROOT)/build/flow
+FLOW_DIR ?= $(CFM_ROOT)/build/flow
 FLOW_WORK = $(FLOW_DIR)/orfs
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/$(TOP)/base

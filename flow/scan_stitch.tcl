@@ -217,8 +217,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend names [$flop getName]
   }
 
-  # last flop, through an AND gate with scan_mode beside the port, to the
-  # scan output port, which so stays 0 in functional operation
+  # last flop, through an AND gate with scan_mode and a port buffer beside
+  # the port, to the scan output port, which so stays 0 in functional
+  # operation
   set out_net [$out_bterm getNet]
   if {$out_net eq "NULL"} {
     set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
@@ -232,11 +233,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       utl::error FLW 965 "scan stitch: scan_out\[$chain\] is driven by [$inst getName]"
     }
   }
-  set out_buffer [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
-  [$out_buffer findITerm A] connect $previous
-  [$out_buffer findITerm B] connect $scan_mode_net
+  set out_gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$out_gate findITerm A] connect $previous
+  [$out_gate findITerm B] connect $scan_mode_net
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$out_gate findITerm Y] connect $gated
+  set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$out_buffer findITerm A] connect $gated
   [$out_buffer findITerm Y] connect $out_net
   set port_box [$out_bterm getBBox]
+  cfm_place_at $out_gate [$port_box xMin] [[[ord::get_db_block] getCoreArea] yMin]
   cfm_place_at $out_buffer [$port_box xMin] [[[ord::get_db_block] getCoreArea] yMin]
 
   puts $chain_file "$chain scan_in\[$chain\] scan_out\[$chain\] [llength $members] [expr {[llength $names] - [llength $members]}] $names"
