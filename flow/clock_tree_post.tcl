@@ -213,6 +213,28 @@ delete_clock [get_clocks shift_balance]
 set_case_analysis 0 [get_ports {scan_clk scan_mode}]
 global_connect
 
+# scan_clk keeps its buffers and wires from here on, up to the clock muxes,
+# because a later repair would buffer it again without the balance above
+set queue [list [[$block findBTerm scan_clk] getNet]]
+set kept 0
+while {[llength $queue] > 0} {
+  set queue [lassign $queue net]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+}
+utl::report "clock tree: scan_clk keeps $kept buffers up to the clock muxes"
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(CFM_FLOW_SDC)
