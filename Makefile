@@ -35,12 +35,15 @@ SIGNOFF_OWN_CHECKS = equivalence-routed scan-chains scan-shift clock-check cell-
 # another folder can be signed off beside the main one.
 SIGNOFF_DIR ?= $(BUILD)/signoff
 SIGNOFF_VARS = -D routed=$(FLOW_RESULTS) -D synthesized=$(SYNTH_DIR)
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv,
+# which is then committed, after a change that moves them
+SIGNOFF_RECORD ?=
 
 signoff: final
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_DIR)/own_checks.txt
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_VARS) --out $(SIGNOFF_DIR)/cfm_top > $(SIGNOFF_DIR)/cfm_top.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_VARS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/cfm_top > $(SIGNOFF_DIR)/cfm_top.log 2>&1; \
 	code=$$?; tail -n 1 $(SIGNOFF_DIR)/cfm_top.log; \
 	if [ $$code -ne 0 ]; then status=1; fi; \
 	echo "signoff run: exit $$code" >> $(SIGNOFF_DIR)/own_checks.txt; \
