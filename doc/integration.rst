@@ -79,8 +79,27 @@ Hand-off views
 --------------
 
 The hand-off consists of the GDS, the LEF abstract, Liberty timing views for
-each corner, the netlist, SPEF, the constraints of both modes, the skew
-schedule and the timing and IR reports. They are built by make from the routed
-database. The Liberty views are written in one session for each corner from
-constraints without set_driving_cell, because the tool counts the clock
-port's driving cell into every arc otherwise.
+SS, TT and FF, the netlist, SPEF, the constraints of both modes, the skew
+schedule and the timing and IR reports. ``make handoff`` builds the views from
+the routed design into ``build/handoff``, as the hand-off views document
+describes. The Liberty views are written in one session for each corner from
+constraints without set_driving_cell, because the model writer counts the
+port's driving cell into every arc otherwise. Both constraint files source the
+sign-off helper that places port budgets at the mean clock arrival, so the top
+level needs that helper to read them.
+
+Supplies
+--------
+
+VDD and VSS are block pins on the M9 straps, 1.6 um wide and 21.6 um apart in
+each net. The drop analysis feeds each net at points 50 um apart along every
+one of its M9 straps, as bumps or a top-level grid on M9 would. The macro
+powers of the requirements (3 mW for each 256x128 SRAM, 2 mW for the FIFO and
+1 mW for each register file) are added to the workload power.
+
+Scan
+----
+
+Sixteen chains of 1,283 or 1,284 flops run from scan_in[i] to scan_out[i].
+Each scan output is gated by scan_mode, so it is 0 in functional operation.
+The scan document gives the chains, their inversion and the shift timing.

@@ -150,13 +150,26 @@ built. The skew schedule, generated from the routed design, lists each group's
 intent and its post-route arrival at SS and FF. The SS arrival must lie within
 15 ps of intent and every offset within 120 ps of the balanced arrival.
 
+As built, the tree builder buffers the wire from the clock mux at the
+southwest corner to the tree's root, and the nets of the tree above the
+leaves route on M6 and M7 (97% of their wire in the first routed layout).
+Each memory clock pin is driven by a buffer of its own from an ungated branch
+that arrives early enough for the pin's intent. In shift mode scan_clk
+reaches both trees through their clock muxes, and delay buffers in front of
+the scan input of the APB clock mux make the APB tree arrive with the core
+tree, so that the shift paths between the domains and the APB ports keep
+their hold.
+
 Floorplan
 ---------
 
 The core is sized at 54% utilization, counting standard cells and macros, on a
 1.3:1 rectangle, wider than tall. The first estimate of about 8,000 um2 of
-cells and 27,000 um2 of macros gives a core of about 290 x 223 um. The outline
-is fixed from the synthesized area at RTL freeze.
+cells and 27,000 um2 of macros gave a core of about 290 x 223 um. The outline
+was fixed from the synthesized area at RTL freeze: 13,308.4 um2 of standard
+cells and 26,982.2 um2 of macros give a core of 311.472 x 239.760 um and, with
+a margin of 1.08 um on every side, a die of 313.632 x 241.920 um
+(75,874 um2).
 
 Data flows west to east. Every macro has all its signal pins on one long edge.
 The four register-file macros stand in a column against the west edge,
