@@ -67,11 +67,12 @@ estimates.
 The models are made from the func constraints without their
 ``set_driving_cell`` lines, because ``write_timing_model`` counts the port's
 driving cell into every arc and the top level, which drives the port with its
-own cell, would then count a driver twice. On the routed block at SS the
-driver lowered the hold requirement of ``s_axis_tvalid`` from 154 ps to 134 ps
-and raised the clock-to-output of ``m_axis_tvalid`` from 543 ps to 554 ps, so a
-model made with it would let the top level close hold on about 20 ps that the
-block does not have. The make rule writes
+own cell, would then count a driver twice. On the first routed block at SS,
+in models written by OpenROAD, the driver lowered the hold requirement of
+``s_axis_tvalid`` from 154 ps to 134 ps and raised the clock-to-output of
+``m_axis_tvalid`` from 543 ps to 554 ps, so a model made with it would let the
+top level close hold on about 20 ps that the block does not have. The make
+rule writes
 ``build/handoff/work/cfm_top.views.sdc`` from ``constraints/cfm_top.func.sdc``
 by leaving out every line that begins with ``set_driving_cell``, so that the
 committed file stays the only copy of the constraints. It stops if such a line

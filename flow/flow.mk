@@ -182,4 +182,5 @@ power-sources: $(FINAL_GDS)
 picture-routed: $(FLOW_DIR)/routed.png
 
 $(FLOW_DIR)/routed.png: $(FINAL_GDS)
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) CFM_DEF=$(FINAL_DEF) CFM_IMAGE=$@ openroad -exit $(CFM_ROOT)/flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) CFM_DEF=$(FINAL_DEF) CFM_IMAGE=$@ CFM_IMAGE_RESOLUTION=0.25 \
+	  openroad -exit $(CFM_ROOT)/flow/picture.tcl

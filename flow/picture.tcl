@@ -23,4 +23,8 @@ foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Lay
   }
   lappend options -display_option [list $control false]
 }
-save_image -resolution 0.25 {*}$options $::env(CFM_IMAGE)
+set resolution 0.25
+if {[info exists ::env(CFM_IMAGE_RESOLUTION)]} {
+  set resolution $::env(CFM_IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(CFM_IMAGE)
