@@ -2,7 +2,10 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at SS with OCV and
-uncertainty; before the clock tree the clocks are ideal.
+uncertainty; before the clock tree the clocks are ideal. From route-1 on,
+setup is the worst of both modes at SS and hold the worst of both modes at
+any corner, from the sign-off run, and DRC counts the violations that
+sign-off judges.
 
 ============ ======= ============== ========= ======= ========= ======== ===== ===================== =================
 Run          Commit  Stage reached  WNS (ps)  TNS     Hold (ps) Overflow DRC   Std-cell area (um2)   Record
@@ -11,7 +14,20 @@ synth-8      2acec4e synthesis      +1        0       --        --       --    1
 synth-4      2acec4e synthesis      0         0       --        --       --    about 7,900           bank_count.rst
 place-1      3c24f58 placement      +67.7     0       +14.3     143 (1)  --    15,918                place_1.rst
 place-2      9fd5668 placement      +56.6     0       +14.0     --       --    15,954                place_2.rst
+route-1      (2)     sign-off       +6.5      0       -211.4    0        0     17,249                route_1.rst
+route-2      (3)     GDS            --        --      --        0        --    --                    route_2.rst
+route-3      66b4563 sign-off       +66.9     0       -141.8    0        0     17,149                route_3.rst
+route-4      0dae625 sign-off (4)   --        --      -136.2    0        --    --                    route_3.rst
+route-5      4879987 power, drop    --        --      --        0        --    --                    route_3.rst
+route-6      e90b3d9 sign-off       +111.1    0       -70.3     0        0     16,984                route_6.rst
 ============ ======= ============== ========= ======= ========= ======== ===== ===================== =================
 
 (1) from a single global route of the placed design, outside the flow's own
 stages, maximum 3 tracks on one edge, mostly M4 near the north edge.
+
+(2) the flow of the working tree between d84a74f and 688819d, described in
+route_1.rst.
+
+(3) four layouts judged by the project's own clock check only.
+
+(4) stopped after 42 minutes, once its findings were known.

@@ -10,81 +10,127 @@ level, `cfm_top`, on ASAP7 at 1.0625 GHz (941 ps), with eight slot banks in 16
 SRAM macros, an elastic buffer in four register files and a dirty FIFO in one
 2048 x 39 SRAM.
 
-![cfm_top after placement](doc/images/cfm_top_placed.png)
+![cfm_top after routing](doc/images/cfm_top_routed.png)
 
-The design is not signed off. It has been taken through placement, not yet
-through the clock tree, routing or GDS. The RTL is not frozen. Timing so far
-is with ideal clocks at SS only, and the SRAMs have typical views only, so
-every timing figure below is an estimate.
+The design is not signed off. It has been taken through scan stitching, the
+clock tree, routing and the merged GDS, and a whole `make signoff` has run on
+it; what it failed stands in signoff/pending with its figure and cause. The
+SRAMs have typical views only, so every timing, power and drop figure that
+involves them is an estimate. The block is one flat level, so sign-off's
+timing is the flat timing of the block.
+
+## RTL freeze
+
+The RTL is frozen; its last change is commit ff25308. The outline
+that it gives is fixed in flow/config.mk: 13,308.4 um2 of synthesized standard
+cells and 26,982.2 um2 of macros at 54% and 1.3:1 give a core of
+311.472 x 239.760 um and a die of 313.632 x 241.920 um (75,874 um2). Any later
+change to the RTL needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock period, core_clk | 941 ps | placed setup slack +56.6 ps at SS, ideal clocks | place-2, 9fd5668 |
-| Placed setup slack | no worse than -47 ps | +56.6 ps | place-2, 9fd5668 |
-| Placed hold slack (SS, ideal clocks) | 0 or better | +14.0 ps | place-2, 9fd5668 |
-| Utilization at the floorplan | 54% | 53.96% | place-1, 3c24f58 |
-| Aspect ratio | 1.3:1, wider than tall | 311.1 x 239.5 um core (1.299) | place-1, 3c24f58 |
-| Synthesized cells | about 50,000 (estimate); sign-off bar 150,000 | 107,701 | place-2, 9fd5668 |
-| Standard-cell area after placement | estimate 8,000 um2 | 15,954 um2 | place-2, 9fd5668 |
-| SLVT share of cells | at most 35% | 3.4% | place-2, 9fd5668 |
-| Updates accepted per cycle (bench workload) | at least 1.0 | 1.0 | sign-off bench, 531bbfa |
-| Cycles per drained record, half-rate updates | at most 4 | 1.826 | sign-off bench, 531bbfa |
-| Live latency, port to port | at most 6 cycles | 6 | sign-off bench, 531bbfa |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 groups pass; slack (shift hold) and electrical (scan_clk slew) fail, both in signoff/pending | route-6, e90b3d9 |
+| Setup slack, worst of both modes and all corners | 0 or better | +111.1 ps (func, SS) | route-6, e90b3d9 |
+| Hold slack, func | 0 or better | +6.0 ps (FF) | route-6, e90b3d9 |
+| Hold slack, shift | 0 or better | -70.3 ps at FF, 54 endpoints (APB settings into core flops); pending | route-6, e90b3d9 |
+| Slew, capacitance, fanout | Liberty limits | scan_clk at the core clock mux 516 ps at SS (limit 320); pending | route-6, e90b3d9 |
+| Insertion delay, every core_clk sink at SS | at most 350 ps | 351.8 ps, 57 of 20,235 sinks over; pending | route-6, e90b3d9 (own check) |
+| Skew across the port registers | at most 80 ps | core_clk 33.0 ps at SS, 23.0 ps at FF; apb_clk 2.1 ps | route-6, e90b3d9 (own check) |
+| Skew schedule, SS arrival of each group | within 15 ps of intent, every offset within 120 ps | slot SRAMs -87 to -22 ps against -40 ps, one register-file pin -19 ps against 0; within 120 ps everywhere; pending | route-6, e90b3d9 (own check, doc/skew_schedule.rst) |
+| Hold-buffer area | under 10% of standard-cell area | 4.79% (9,560 buffers) | route-6, e90b3d9 (own check) |
+| SLVT share | at most 35% of cells | 9.99% | route-6, e90b3d9 (own check) |
+| Utilization and aspect at the floorplan | 54%, 1.3:1 | 53.95%, 311.472 x 239.760 um (1.299) | route-6, e90b3d9 |
+| Static IR drop, each rail | at most 3% | 2.39% (16.7 mV), fed at 145 M9 points a rail | route-6, e90b3d9 |
+| Workload power at TT | none stated | 162 mW, most of it the macros' stated and Liberty power | route-6, e90b3d9 |
+| Routing, DRC, LVS | no violation | 0 router violations, 0 DRC violations judged, LVS passes | route-6, e90b3d9 |
+| Routed netlist equal to the RTL | equivalent | equivalent, scan_en at 0, scan outputs taken off | route-6, e90b3d9 |
+| Scan | 16 balanced chains, shift through each | 16 chains of 1,283 or 1,284 flops, 4,127 bits shifted and compared | route-6, e90b3d9 (own checks) |
+| Four-state simulation | no control output unknown after reset | none unknown | route-6, e90b3d9 (own check) |
+| Synthesized cells | about 50,000 (estimate); sign-off bar 150,000 | 107,701; 132,975 placed cells after scan, tree and repair | route-6, e90b3d9 |
+| Standard-cell area | estimate 8,000 um2 | 13,308 um2 synthesized, 16,984 um2 routed | route-6, e90b3d9 |
+| Line and branch coverage | at least 90% each | 100%, 100% | route-6, e90b3d9 |
+| Mutants caught by the bench | 26 of 30 all, 14 of 20 control | 28 of 30, 17 of 20 | route-6, e90b3d9 |
+| Updates accepted per cycle (bench workload) | at least 1.0 | 1.0 | route-6, e90b3d9 |
+| Cycles per drained record, half-rate updates | at most 4 | 1.826 | route-6, e90b3d9 |
+| Live latency, port to port | at most 6 cycles | 6 | route-6, e90b3d9 |
 | Updates accepted per cycle, one million cycles, uniform keys | 1.0 | 1.000000 | throughput harness, 9fd5668 |
-| Mutants caught by the bench | 26 of 30 all, 14 of 20 control | 28 of 30, 17 of 20 | mut3, d9b541d |
-| Placed netlist equal to the RTL | equivalent | equivalent | place-2, 9fd5668 |
-| Insertion delay, skew schedule, hold buffers, IR drop, DRC, LVS | see the specification | not run yet | |
 
-The figures in this table come from the runs named in runs/.
+The figures come from the runs named in runs/, and the commit is the one whose
+files made the run.
 
 ## Open items
 
-- Clock tree, skew schedule, routing, GDS, the corners TT and FF, power, IR
-  drop, DRC and LVS have not been run, nor have the project's own scripts
-  for insertion delay, port skew and hold-buffer area. The RTL is not frozen.
-- The cell count (107,701) is about twice the plan's estimate, because every
-  bank keeps four in-flight entries of 256 bits; four banks, nearer 50,000
-  cells, miss the one-update-per-cycle acceptance (runs/bank_count.rst).
+- Shift-mode hold misses on 53 to 54 paths and the scan_clk slew misses at the
+  clock muxes (runs/route_6.rst). Both come from the scan clock's wire from
+  its pin to the two clock muxes, which is kept unbuffered after the shift
+  balance; a buffered distribution built before the balance is the next fix.
+- The insertion delay misses by 1.8 ps at 57 flops, and the slot SRAM clock
+  pins miss the 15 ps window of their -40 ps intent, because the memory clock
+  pins are hung by placement estimates that routing moves by up to 50 ps.
+- Own checks that need the routed design (scan-shift-bad, clock-check-bad)
+  run outside CI, since CI takes the flow only through placement.
+- The cell count (107,701 synthesized) is about twice the plan's estimate,
+  because every bank keeps four in-flight entries of 256 bits; four banks,
+  nearer 50,000 cells, miss the one-update-per-cycle acceptance
+  (runs/bank_count.rst).
 - Two drawn mutants survive, and neither changes an output at the ports
   (runs/mutants.rst).
 - The RTL assertion on the dirty count fails from a random register start
   before the first reset; sign-off's RTL runs start from zero and its
   netlist runs carry no assertions, so no check sees it, but the assertion
-  should be off until a reset has completed.
+  should be off until a reset has completed. The RTL is frozen, so this waits
+  for a reason to change it.
 - Equivalence is proved with RTL unknowns taken as don't-care, because the
   reference reader reports an unknown constant in cfm_top that has not been
   traced to its source.
+- ASAP7 has no metal fill rules in the flow's platform, so the layout has
+  filler cells but no metal fill; the DRC deck judged 160 of the die's 800
+  windows, as the sign-off command draws them.
+- The SRAM views are typical only, so every figure through a macro is an
+  estimate.
 
 ## Use
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools listed in tools/README.rst (synthesis, the router, the simulator and
-equivalence checking, with OpenROAD-flow-scripts, Verilator, Yosys and
-rumur).
+equivalence checking, with OpenROAD-flow-scripts, OpenROAD, KLayout,
+Verilator, Yosys and rumur).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: function sign-off groups (lock, design, bench, mutants), the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, the floorplan check and the four-state simulation, each with its bad case |
+| `bash .ci/run` | the test command: function sign-off groups (lock, design, bench, mutants, coverage), the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, the floorplan and scan-chain check, the cell-share check's bad case and the four-state simulation, each with its bad case |
 | `make synth`, `make floorplan`, `make place` | synthesis and the flow through placement into build/ |
-| `make equivalence` | the placed netlist against the RTL |
+| `make cts`, `make route`, `make final` | the clock tree, routing with fillers, and the final database, netlist, parasitics and merged GDS |
+| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks (routed equivalence, scan chains, scan shift, clock targets, cell shares, four-state simulation); fails if any of them fails |
+| `make handoff` | the hand-off views: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and the SDC of both modes |
+| `make equivalence`, `make equivalence-routed` | the placed or routed netlist against the RTL |
+| `make clock-check`, `make skew-schedule` | insertion delay, port-register skew, skew schedule and clock-path slew on the routed design, and doc/skew_schedule.rst from the same tables |
+| `make cell-check` | hold-buffer area, SLVT share and the floorplan's utilization and aspect |
+| `make scan-chains`, `make scan-shift` | the chains traced from the routed netlist, and a pattern shifted through each of them |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make function` | the function sign-off groups |
 | `make four-state` | the register and reset runs in four-state simulation, failing on any unknown control output |
+| `make power-sources` | the supply feed points of the drop analysis, written to signoff/cfm_top.power.toml |
 | `make model` | the protocol models, outside CI |
 | `tests/throughput/run.sh` | one million cycles of full-rate updates, outside CI |
 
-build/ is where every result goes, and everything in it is rebuilt by make
-from the committed files.
+Each own check has a bad case that it must reject: `make floorplan-check-bad`,
+`cell-check-bad`, `four-state-bad`, `scan-shift-bad` and `clock-check-bad`
+(the last two need the routed design). build/ is where every result goes, and
+everything in it is rebuilt by make from the committed files.
 
 ## Documents
 
 - doc/specification.rst: the plan, with units, clocking, budgets and floorplan
 - doc/interface.rst: ports, records, states, registers and resets
 - doc/microarchitecture.rst, doc/edge_units.rst, doc/registers_and_crossings.rst: the units as built
+- doc/scan.rst: scan chains and the shift simulation
+- doc/skew_schedule.rst: the skew schedule, generated from the routed design
+- doc/handoff.rst: the hand-off views
 - doc/protocol_models.rst: the protocol models and what they found
-- doc/verification.rst: the testbench's runs
+- doc/verification.rst: the testbench's runs and coverage
 - doc/design_review.rst: the review of the plan
 - doc/integration.rst: notes for the NIC top level
 - runs/: the run table and the records of runs that decided something
