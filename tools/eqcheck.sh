@@ -38,13 +38,11 @@ for lib in $EQ_LIBS; do libs="$libs --lib $lib"; done
 gatesyn ref --top "$EQ_TOP" $libs $removed -o "$work/in/ref.v" --findings "$work/in/findings.txt" $EQ_RTL \
   > "$work/ref.log" 2>&1 || { cat "$work/ref.log"; exit 1; }
 
-# An x of the RTL (a read past the end of an array, say) lets the netlist
-# take any value there, so the job must not hold the netlist to every value.
-golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
-  golden_x=dont_care
-  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"
-fi
+# golden_x stays free even where the findings list an x: gatesyn ref writes
+# "x Const" for a $pmux default that it makes from an if/else-if chain with
+# exclusive arms and a hold, and that x never reaches a register. Under free
+# a real x of the RTL fails the proof instead of passing any netlist.
+grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" || true
 
 quoted=""
 for lib in $EQ_LIBS; do quoted="$quoted${quoted:+, }'$lib'"; done
@@ -56,7 +54,7 @@ verilog_design1_top: '$EQ_TOP'
 verilog_design2_top: '$EQ_TOP'
 liberty_files: [$quoted]
 mode: replace
-golden_x: $golden_x
+golden_x: free
 coarse_cells: true
 clock: ['core_clk', 'apb_clk', 'scan_clk']
 control_rule: off
