@@ -282,9 +282,16 @@ module cfm_top
     .snapshot        (apb_snapshot)
   );
 
-  // rules, off while the reset is unknown
+  // rules, from the end of the first reset on
+  // The flag starts at 0 by its declaration and not by a reset, so that a
+  // random start of the registers cannot fire the rule before any reset.
+  logic core_reset_seen = 1'b0;
+
   always @(posedge core_clock) begin
-    if (core_rst === 1'b0) begin
+    if (core_rst === 1'b1) begin
+      core_reset_seen <= 1'b1;
+    end
+    if (core_reset_seen && core_rst === 1'b0) begin
       dirty_agrees: assert (fifo_count == dirty_count);
     end
   end
