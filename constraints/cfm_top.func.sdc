@@ -37,15 +37,7 @@ set_clock_groups -name functional -asynchronous -allow_paths \
 
 # Functional mode holds the scan clock muxes on the functional clocks and
 # keeps every scan flop on its functional data input.
-set_case_analysis 0 [get_ports scan_mode]
-
-# The layout flow leaves scan_en free, so that timing repair also sees the
-# shift paths from flop to flop and pads their hold.
-set scan_en_free [expr {[info exists ::env(CFM_FLOW_SCAN_EN_FREE)] && $::env(CFM_FLOW_SCAN_EN_FREE)}]
-if {!$scan_en_free} {
-  # Functional mode keeps every scan flop on its functional data input.
-  set_case_analysis 0 [get_ports scan_en]
-}
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 # The scan clock is held low in functional mode and reaches no register.
 set_case_analysis 0 [get_ports scan_clk]
@@ -98,14 +90,6 @@ set_input_delay {*}$core -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-if {$scan_en_free} {
-  set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
-  set_input_delay {*}$core -min 0 [get_ports scan_en]
-  # scan_en changes only between shift and capture, at the pace of the
-  # 10 ns scan clock, so the flow repairs its hold and leaves its setup
-  # against core_clk, which no mode has, untimed.
-  set_false_path -setup -from [get_ports scan_en]
-}
 
 # resets
 
