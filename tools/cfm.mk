@@ -31,8 +31,12 @@ synth_run = SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' 
 ROUTER_EXE = /usr/local/bin/laypnr
 # The tree builder would copy the clock muxes and split the tree among the
 # copies, and scan_clk would then reach the copies unbalanced in shift mode;
-# -no_gate_clones keeps one mux for each domain.
-ROUTER_VARS = OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(TOOL_THREADS) CTS_ARGS='-no_gate_clones'
+# -no_gate_clones keeps one mux for each domain. The tree is built of SLVT
+# buffers alone, whose leaves were 5 to 10 ps faster than the LVT ones that
+# the builder picked otherwise.
+CTS_BUFFERS = BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24
+ROUTER_VARS = OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(TOOL_THREADS) \
+  CTS_ARGS='-no_gate_clones -buf_list {$(addsuffix _ASAP7_75t_SL,$(CTS_BUFFERS))}'
 
 # hand-off views, one session a view, run by the router
 VIEWS_TOOL = $(ROUTER_EXE) -exit -no_init -threads 1
