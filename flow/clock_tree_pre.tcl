@@ -23,3 +23,4 @@ utl::report "clock tree: [llength $::cfm_memory_clocks] memory clock pins held o
 
 # tree wires are estimated on M5, whose resistance is near the real one
 set_wire_rc -clock -layer M5
+

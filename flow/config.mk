@@ -61,7 +61,6 @@ export CFM_SCAN_BANDS = 32
 export CFM_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export CFM_SCAN_OUTPUT_GATE = AND2x2_ASAP7_75t_L
 export CFM_SCAN_LOCKUP = DLLx1_ASAP7_75t_L
-export CFM_FLOW_SCAN_EN_FREE = 1
 
 # corners for repair, slow and fast, with the macros' single view in both
 export CORNERS = slow fast
@@ -74,7 +73,7 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(CFM_FLOW)/clock_tree_pre.tcl
 export POST_CTS_TCL = $(CFM_FLOW)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CFM_FLOW_SDC = $(CFM_ROOT)/constraints/cfm_top.func.sdc
+export CFM_FLOW_SDC = $(CFM_SYNTH)/cfm_top.sdc
 export CFM_MEMORY_CLOCK = core_clk
 # intended clock offset of each memory, in ps before the flop mean
 export CFM_MEMORY_CLOCK_OFFSETS = fakeram_256x128 40 fakeregfile_128x64 0 fakeram7_2048x39 0
@@ -82,7 +81,18 @@ export CFM_MEMORY_CLOCK_WINDOW = 40
 export CFM_MEMORY_CLOCK_PS_PER_UM = 0.5
 export CFM_MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export CFM_MEMORY_CLOCK_BUFFER_DELAY = 25
+# the hook aims this many ps early, which the post-route ECO trims away
+export CFM_MEMORY_CLOCK_BIAS = 12
 export CFM_MEMORY_CLOCK_ROUNDS = 3
+
+# post-route clock ECO: hung clock pins within this many ps of intent
+export CFM_ECO_CLOCK_TOLERANCE = 4
+export CFM_ECO_CLOCK_STEPS = 4
+export CFM_ECO_CLOCK_ROUNDS = 3
+export CFM_ECO_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L
+export CFM_ECO_CLOCK_GATES = AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_L
 
 # tree nets above the leaves on M6 and M7
 export MIN_CLK_ROUTING_LAYER = M6
@@ -90,8 +100,13 @@ export MIN_CLK_ROUTING_LAYER = M6
 # final report: the straps on M8 and M9 get the resistance of the extraction rules
 export PRE_FINAL_REPORT_TCL = $(CFM_FLOW)/final_rc.tcl
 
-# shift mode: delay cells in front of the scan input of the APB clock mux
+# scan clock: a buffer chain from its pin to the core clock mux; the APB
+# clock mux takes its scan input from a core tree branch
 export CFM_SHIFT_MUX_SCAN_PIN = B1
-export CFM_SHIFT_DELAY_CELL = BUFx4_ASAP7_75t_L
-export CFM_SHIFT_BALANCE_TOLERANCE = 12
-export CFM_SHIFT_BALANCE_STEPS = 40
+export CFM_SCAN_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export CFM_SCAN_CLOCK_SPACING = 60
+export CFM_SHIFT_CLOCK_GATE = AND2x4_ASAP7_75t_L
+export CFM_SHIFT_CLOCK_HEAD = BUFx4_ASAP7_75t_SL
+export CFM_SHIFT_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
+export CFM_SHIFT_CLOCK_SPACING = 90
+export CFM_SHIFT_CLOCK_REACH = 60

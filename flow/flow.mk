@@ -8,6 +8,7 @@ TOP = cfm_top
 RTL_FILES ?= rtl/cfm_pkg.sv $(filter-out rtl/cfm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC = constraints/cfm_top.func.sdc
 SHIFT_SDC = constraints/cfm_top.shift.sdc
+FLOW_ONLY_SDC = flow/scan_en_free.sdc
 EARLY_CONFIG ?= signoff/cfm_top.toml
 
 SYNTH_DIR = $(CFM_ROOT)/build/synth
@@ -27,8 +28,9 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl tools/cfm.mk
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_check.tcl flow/placed.tcl tools/cfm.mk
-CTS_INPUTS = flow/config.mk flow/clock_tree_pre.tcl flow/clock_tree_post.tcl $(FUNC_SDC) tools/cfm.mk
-ROUTE_INPUTS = flow/config.mk tools/cfm.mk
+CTS_INPUTS = flow/config.mk flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/shift_hold.tcl $(FUNC_SDC) \
+  $(FLOW_ONLY_SDC) $(SHIFT_SDC) tools/cfm.mk
+ROUTE_INPUTS = flow/config.mk flow/clock_eco.tcl $(SHIFT_SDC) tools/cfm.mk
 FINAL_INPUTS = flow/config.mk flow/final_rc.tcl tools/cfm.mk
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
@@ -48,13 +50,13 @@ FORCE:
 synth: $(SYNTH_DIR)/$(TOP).v
 
 $(FLOW_STAMPS)/synth.sha: FORCE
-	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_FILES),$(RTL_FILES) $(SYNTH_LIBS))
+	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) $(FLOW_ONLY_SDC) $(SYNTH_TOOL_FILES),$(RTL_FILES) $(SYNTH_LIBS))
 
 $(SYNTH_DIR)/$(TOP).v: $(FLOW_STAMPS)/synth.sha
 	rm -f $@ $(SYNTH_DIR)/$(TOP).sdc
 	@echo "synthesis of $(TOP) into $(SYNTH_DIR)"
 	@cd $(CFM_ROOT) && $(call synth_run,$(TOP),$(RTL_FILES),$(FUNC_SDC),$(SYNTH_DIR))
-	cp $(CFM_ROOT)/$(FUNC_SDC) $(SYNTH_DIR)/$(TOP).sdc
+	cd $(CFM_ROOT) && cat $(FUNC_SDC) $(FLOW_ONLY_SDC) > $(SYNTH_DIR)/$(TOP).sdc
 
 # floorplan, macros, taps, power grid and scan flops
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -135,19 +137,29 @@ $(FLOW_STAMPS)/cts.sha: $(FLOW_RESULTS)/3_6_place_repair_timing.odb FORCE
 	$(call content_stamp,$(FLOW_RESULTS)/3_6_place_repair_timing.odb $(CTS_INPUTS),$(FLOW_MAKE))
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
-	rm -f $@
+	rm -f $@ $(FLOW_RESULTS)/4_2_shift_hold.odb
 	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) do-cts
+	cp $(CFM_ROOT)/$(SHIFT_SDC) $(FLOW_RESULTS)/4_shift.sdc
+	$(FLOW_MAKE) RUN_SCRIPT=$(CFM_ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold run
+	test -s $(FLOW_RESULTS)/4_2_shift_hold.odb
+	cp $(FLOW_RESULTS)/4_2_shift_hold.odb $@
 
-# global and detailed routing, then fillers
 route: $(FLOW_RESULTS)/5_route.odb
 
 $(FLOW_STAMPS)/route.sha: $(FLOW_RESULTS)/4_cts.odb FORCE
 	$(call content_stamp,$(FLOW_RESULTS)/4_cts.odb $(ROUTE_INPUTS),$(FLOW_MAKE))
 
+# global and detailed routing, the clock ECO on the routed design, then fillers
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
-	rm -f $@
-	$(FLOW_MAKE) do-route
+	rm -f $@ $(FLOW_RESULTS)/5_2_clock_eco.odb
+	$(FLOW_MAKE) do-5_1_grt do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_before_eco.odb
+	cp $(CFM_ROOT)/$(SHIFT_SDC) $(FLOW_RESULTS)/4_shift.sdc
+	$(FLOW_MAKE) RUN_SCRIPT=$(CFM_ROOT)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_2_clock_eco run
+	test -s $(FLOW_RESULTS)/5_2_clock_eco.odb
+	cp $(FLOW_RESULTS)/5_2_clock_eco.odb $(FLOW_RESULTS)/5_2_route.odb
+	$(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, netlist, parasitics and the merged GDS
 final: $(FINAL_GDS)
