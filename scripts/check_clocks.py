@@ -16,6 +16,8 @@ PORT_WINDOW = 25.0
 
 SCHEDULE_CLOCK = "core_clk"
 SCHEDULE_MODE = "func"
+APB_CLOCK = "apb_clk"
+SHIFT_MODE = "shift"
 SLOW = "SS"
 FAST = "FF"
 SINK_KINDS = ("flop", "latch", "macro")
@@ -190,6 +192,7 @@ def read_memory_offsets(config):
 @dataclass
 class Group:
     name: str
+    key: str
     reason: str
     intent: float
     rule: str
@@ -222,15 +225,15 @@ def schedule_groups(arrivals, offsets):
         return pins
 
     groups = [
-        Group("slot SRAM clock pins", "218 ps read plus the merge into the entry register",
+        Group("slot SRAM clock pins", "fakeram_256x128", "218 ps read plus the merge into the entry register",
               offsets["fakeram_256x128"], "every pin", memory("fakeram_256x128")),
-        Group("elastic buffer clock pins", "read data into the head register",
+        Group("elastic buffer clock pins", "fakeregfile_128x64", "read data into the head register",
               offsets["fakeregfile_128x64"], "every pin", memory("fakeregfile_128x64")),
-        Group("dirty FIFO clock pin", "prefetch read",
+        Group("dirty FIFO clock pin", "fakeram7_2048x39", "prefetch read",
               offsets["fakeram7_2048x39"], "every pin", memory("fakeram7_2048x39")),
-        Group("port registers", "port budgets and the 80 ps port skew", 0.0, "mean",
+        Group("port registers", "ports", "port budgets and the 80 ps port skew", 0.0, "mean",
               [pin for pin in sinks if pin.kind in REGISTER_KINDS and pin.role != "-"]),
-        Group("all other sinks", "balanced", 0.0, "mean",
+        Group("all other sinks", "flops", "balanced", 0.0, "mean",
               [pin for pin in sinks if pin.kind in REGISTER_KINDS and pin.role == "-"]),
     ]
     for group in groups:
@@ -240,6 +243,24 @@ def schedule_groups(arrivals, offsets):
             raise ClockCheckError(f"{arrivals.path}: {untimed(group.pins)[0].name} of the group '{group.name}' "
                                   f"has no timed rising edge")
     return groups
+
+
+# In shift mode scan_clk drives both trees, so the tree of each register is
+# taken from the functional table of the same corner.
+def shift_balance(shift, func):
+    apb = {pin.name for pin in func.pins if pin.clock == APB_CLOCK and pin.kind in REGISTER_KINDS}
+    core = {pin.name for pin in func.pins if pin.clock == SCHEDULE_CLOCK and pin.kind == "flop"}
+    registers = [pin for pin in shift.pins if pin.direction == "in" and pin.kind in REGISTER_KINDS]
+    apb_pins = [pin for pin in registers if pin.name in apb]
+    core_pins = [pin for pin in registers if pin.name in core]
+    if not apb or len(apb_pins) != len(apb) or len(core_pins) != len(core):
+        raise ClockCheckError(f"{shift.path}: {len(apb_pins)} of the {len(apb)} {APB_CLOCK} registers and "
+                              f"{len(core_pins)} of the {len(core)} {SCHEDULE_CLOCK} flops of {func.path} "
+                              f"are registers in mode {shift.mode}")
+    group = Group("shift balance", "shift_balance",
+                  "shift paths between the domains and the lockup latches",
+                  0.0, "mean", apb_pins)
+    return core_pins, group
 
 
 def spread(values):
@@ -260,6 +281,20 @@ class Report:
 
     def note(self, check, text):
         print(f"     {check}: {text}")
+
+
+def check_timed(found, report):
+    for (mode, corner), arrivals in sorted(found.items()):
+        for clock in sorted(arrivals.registers):
+            sinks = arrivals.sinks(clock)
+            missing = untimed(sinks)
+            text = f"mode {mode} at {corner}, {clock}, {len(sinks)} sinks"
+            if missing:
+                names = ", ".join(pin.name for pin in missing[:3])
+                text += f", {len(missing)} without a timed rising edge, first {names}"
+            else:
+                text += ", every one with a timed rising edge"
+            report.result("timed sinks", not missing, text)
 
 
 def check_insertion(found, report):
@@ -310,15 +345,26 @@ def check_port_skew(found, report):
                           f"{clock} at {corner}, {count} port registers, skew {skew:.1f} ps "
                           f"from {early.name} ({early.late:.1f} ps) to {late.name} ({late.late:.1f} ps)")
 
-    # In shift the scan clock drives both trees, whose port registers were
-    # never balanced against each other, and the 80 ps limit is a functional
-    # one, so shift skew is listed and not held to it.
+    # The 80 ps limit serves the functional port budgets, so shift skew is
+    # listed against it and not held to it. Every port register must still
+    # be timed, or the figure would leave out the gated ones.
     for (mode, corner), arrivals in sorted(found.items()):
         if mode == SCHEDULE_MODE:
             continue
-        for clock, (skew, early, late, count) in sorted(port_skew(arrivals).items()):
-            report.note("port skew", f"{clock} in mode {mode} at {corner}, {count} port registers, "
-                                     f"skew {skew:.1f} ps (listed only)")
+        skews = port_skew(arrivals)
+        for clock in sorted(arrivals.registers):
+            missing = untimed(port_registers(arrivals, clock))
+            if missing:
+                report.result("port skew", False, f"{clock} in mode {mode} at {corner}, {len(missing)} port "
+                                                  f"registers have no timed rising edge, first {missing[0].name}")
+                continue
+            if clock not in skews:
+                raise ClockCheckError(f"{arrivals.path}: no port register on {clock}")
+            skew, early, late, count = skews[clock]
+            report.note("port skew", f"{clock} in mode {mode} at {corner}, {count} port registers, skew "
+                                     f"{skew:.1f} ps from {early.name} ({early.late:.1f} ps) to {late.name} "
+                                     f"({late.late:.1f} ps), listed against the {PORT_SKEW_LIMIT:.0f} ps limit "
+                                     f"of mode {SCHEDULE_MODE}")
 
 
 def check_schedule(found, offsets, report):
@@ -360,6 +406,36 @@ def check_schedule(found, offsets, report):
                               f"port registers at {SLOW}, every pin within {PORT_WINDOW:.0f} ps of the balanced "
                               f"arrival, worst {offset:+.1f} ps at {worst.name}")
 
+    for corner in (SLOW, FAST):
+        if (SHIFT_MODE, corner) not in found:
+            report.not_applicable("schedule", f"shift balance at {corner}: mode {SHIFT_MODE} is not checked")
+            continue
+        core_pins, group = shift_balance(found[(SHIFT_MODE, corner)], found[(SCHEDULE_MODE, corner)])
+        missing = untimed(core_pins + group.pins)
+        if missing:
+            text = (f"{group.name} at {corner}, {len(missing)} registers have no timed rising edge, "
+                    f"first {missing[0].name}")
+            if corner == SLOW:
+                report.result("schedule", False, text)
+            else:
+                report.note("schedule", text)
+            continue
+        balanced = statistics.fmean(pin.late for pin in core_pins)
+        mean, low, high = spread([pin.late - balanced for pin in group.pins])
+        report.note("schedule", f"balanced arrival of {SCHEDULE_CLOCK} flops in mode {SHIFT_MODE} at {corner}: "
+                                f"{balanced:.1f} ps")
+        report.note("schedule", f"{group.name} at {corner}: intent {group.intent:+.0f} ps, mean {mean:+.1f}, "
+                                f"min {low:+.1f}, max {high:+.1f} ps ({len(group.pins)} pins)")
+        if corner != SLOW:
+            continue
+        report.result("schedule", abs(mean - group.intent) <= GROUP_TOLERANCE,
+                      f"{group.name} at {SLOW}, mean {mean:+.1f} ps within {GROUP_TOLERANCE:.0f} ps "
+                      f"of {group.intent:+.0f} ps")
+        worst = max(group.pins, key=lambda pin: abs(pin.late - balanced))
+        report.result("schedule", abs(worst.late - balanced) <= OFFSET_LIMIT,
+                      f"{group.name} within {OFFSET_LIMIT:.0f} ps of the balanced arrival at {SLOW}, "
+                      f"worst {worst.late - balanced:+.1f} ps at {worst.name}")
+
 
 def check_slew(found, report):
     for (mode, corner), arrivals in sorted(found.items()):
@@ -386,7 +462,7 @@ def check_slew(found, report):
                       f"against {limit:.1f} ps at {pin.name} ({pin.kind})")
 
 
-CHECKS = ("insertion", "skew", "schedule", "slew")
+CHECKS = ("timed", "insertion", "skew", "schedule", "slew")
 
 
 def main():
@@ -405,11 +481,8 @@ def main():
         for (mode, corner), arrivals in sorted(found.items()):
             print(f"     arrivals: mode {mode} at {corner} from {arrivals.design['def']}, "
                   f"parasitics {arrivals.design['parasitics']}, {len(arrivals.pins)} clock pins")
-            for clock in sorted(arrivals.registers):
-                missing = untimed(arrivals.sinks(clock))
-                if missing:
-                    print(f"     arrivals: mode {mode} at {corner}, {len(missing)} sinks of {clock} have no timed "
-                          f"rising edge, first {missing[0].name}")
+        if "timed" in arguments.check:
+            check_timed(found, report)
         if "insertion" in arguments.check:
             check_insertion(found, report)
         if "skew" in arguments.check:

@@ -1,63 +1,5 @@
-set corner $::env(CLOCK_CORNER)
-set mode $::env(CLOCK_MODE)
-set def_file $::env(CLOCK_DEF)
-set sdc_file $::env(CLOCK_SDC)
-set spef_file $::env(CLOCK_SPEF)
+source [file join [file dirname [info script]] timing_inputs.tcl]
 set out_file $::env(CLOCK_OUT)
-
-if {$corner ni {SS TT FF}} {
-  error "clock arrivals: unknown corner '$corner', expected SS, TT or FF"
-}
-foreach file [list $def_file $sdc_file] {
-  if {![file readable $file]} {
-    error "clock arrivals: cannot read $file"
-  }
-}
-if {$spef_file ne "estimate" && ![file readable $spef_file]} {
-  error "clock arrivals: cannot read $spef_file"
-}
-
-# libraries of the corner, cells first because they set the time unit
-set platform $::env(FLOW_HOME)/platforms/asap7
-set macros {fakeram_256x128 fakeregfile_128x64 fakeram7_2048x39}
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach macro $macros {
-  read_lef $platform/lef/$macro.lef
-}
-foreach flavor {LVT SLVT} {
-  foreach group [list AO_${flavor}_${corner}_nldm_211120.lib.gz INVBUF_${flavor}_${corner}_nldm_220122.lib.gz \
-                   OA_${flavor}_${corner}_nldm_211120.lib.gz SEQ_${flavor}_${corner}_nldm_220123.lib \
-                   SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
-  }
-}
-
-# The memories have a typical view only, which stands in at every corner.
-foreach macro $macros {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-
-# The size and time of each input let the checks see that every table was
-# timed on one layout, even where the flow writes a new one meanwhile.
-set def_stamp "[file size $def_file] [file mtime $def_file]"
-read_def $def_file
-
-# the mode's constraints on the built tree
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-
-# Estimated parasitics serve only for a stage before routing.
-if {$spef_file eq "estimate"} {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-  set spef_stamp estimate
-} else {
-  set spef_stamp "[file size $spef_file] [file mtime $spef_file]"
-  read_spef $spef_file
-}
 
 set out [open $out_file.part w]
 puts $out "design\tcorner\t$corner"
@@ -125,6 +67,16 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
   } else {
     dict set port_role $name output
   }
+}
+
+# In shift mode the SDC holds scan_en at 1, and the timer then passes no
+# rising edge through a bank clock gate, whose SE pin it reaches. The case
+# is moved from the port to the SE pins of the scan flops, so that the gates
+# see a free test enable and the data paths stay as the SDC sets them. Port
+# registers are found above, before the move, under the SDC's own cases.
+if {$mode eq "shift"} {
+  source [file join [file dirname [info script]] shift_test_enable.tcl]
+  puts $out "design\tscan_enable_pins\t[llength $scan_enable_pins]"
 }
 
 set edge_pins {}
@@ -199,8 +151,11 @@ foreach clock [all_clocks] {
   }
   set clock_name [get_name $clock]
   set registers 0
+  # all_registers -clock follows the netlist past gates that case analysis
+  # holds shut, so the clock pin's own clocks decide
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[get_property [$pin instance] ref_name] ni $macros} {
+    if {[get_property [$pin instance] ref_name] ni $macros
+        && $clock_name in [lmap other [get_property $pin clocks] {get_name $other}]} {
       incr registers
     }
   }
@@ -268,7 +223,10 @@ foreach clock [all_clocks] {
       set outputs [[$pin instance] pin_iterator]
       while {[$outputs has_next]} {
         set output [$outputs next]
-        if {[$output is_driver] && [sta::is_clock $output] && [$output net] ne "NULL"} {
+        # a gate held shut by case analysis, as the APB mux's scan gate in
+        # functional mode, passes no clock, and the walk ends at its input
+        if {[$output is_driver] && [sta::is_clock $output] && [$output net] ne "NULL"
+            && $clock_name in [lmap other [get_property $output clocks] {get_name $other}]} {
           lappend queue [list $output $kind [expr {$kind eq "inverter" ? !$inverted : $inverted}]]
         }
       }
