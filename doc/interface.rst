@@ -257,6 +257,12 @@ drain of a hot instrument      while a drain waits for an instrument's pending
                                merge, further updates to that instrument wait
                                behind it, so a drain is never held off for
                                more than a few cycles
+update against drain, other    in DRAIN the update goes first, but a record
+instruments                    that is ready to leave waits behind no more
+                               than three updates. A record is ready when
+                               its instrument has no merge pending, its bank
+                               gave no record in the cycle before, F < HIGH
+                               and the egress has room.
 live update against the        the cut-over falls between two updates
 cut-over
 register write in any state    takes effect in the core within 12 apb_clk
@@ -288,6 +294,12 @@ distinct dirty instruments of a single bank  every four cycles; that bank's
                                              its port leaves, at least one
                                              every four cycles, and the elastic
                                              buffer takes up the difference
+drain in DRAIN, an update ready in every     records leave exactly four cycles
+cycle, every record ready, egress ready      apart, and three updates leave
+                                             the elastic buffer between two
+                                             records, which with the buffer
+                                             full is also the rate at which
+                                             the ingress accepts them
 ============================================ ==================================
 
 The bank is selected by the instrument's low three bits. An update costs two

@@ -46,9 +46,12 @@ drain            DRAIN after the opening fence or CLOSE, fill level below
 ================ =============================================================
 
 A fence token takes the cycle whenever it is ready. Otherwise an update wins
-over an eligible drain, except that the drain is taken after three cycles in
-a row in which an update won against it, so an eligible drain waits at most
-three cycles. A drain is also taken in every cycle in which no update can go.
+over an eligible drain, except that the drain is taken once updates have won
+against an eligible drain three times since the last drain (``update_wins``
+counts these wins and only a drain clears it). An eligible drain therefore
+waits at most three cycles, and with an update ready in every cycle the
+dispatch repeats three updates and one drain. A drain is also taken in every
+cycle in which no update can go.
 
 While the drain of the FIFO head is ready in every respect but its tag (the
 state allows drains, the fill level is below HIGH, the egress has room and no
@@ -173,9 +176,7 @@ Request register and entries
 The request register runs on the free clock. It holds one flag for each
 operation, the one-hot entry, the update (loaded whenever the head of the
 elastic buffer belongs to this bank), and the slot and offset of a drain. All
-other bank registers run on the gated clock of ``u_clock_gate``, enabled in
-reset, while a request is held and while any entry, read or drain output is in
-flight. Its test enable is ``scan_en``.
+other bank registers run on the gated clock described below.
 
 ================ ============================================================
 Entry state      Meaning
@@ -189,6 +190,31 @@ written          the write was issued, the retire flag is up
 
 Each entry also holds its slot index and a 256-bit value. A four-by-four
 matrix records which entries were allocated before which.
+
+Clock gate
+~~~~~~~~~~
+
+``u_clock_gate`` passes a rising edge of the core clock to the bank's gated
+registers exactly when its enable, ``rst | held_valid | busy``, is 1 in the
+cycle before that edge. The enable is 1 exactly in the cycles in which at
+least one of the following holds:
+
+- the synchronized core reset is applied (``rst``);
+- the request register holds a FIRST, RMW, FOLD or drain (``held_valid``);
+- an entry is waiting for a read, reading, pending or written;
+- a slot read returns (``read_valid``);
+- the drain output register holds a record (``drain_hold_valid``).
+
+In any other cycle every gated register would load its own value, so the
+gate changes no output and saves only clock power. ``scan_en`` opens every
+gate through the test input of the cell.
+
+A bank's gate is therefore open in reset and closed after it until the first
+request reaches the bank. Each request opens it from the next edge until the
+edge that frees the last entry or empties the drain output register. Once
+every update accepted for a bank has left the egress, as a live update or
+inside a conflated record, the bank has nothing in flight, and its gate passes
+no edge after the one at which the last of them is taken.
 
 Port
 ~~~~

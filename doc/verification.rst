@@ -61,9 +61,9 @@ reason. A watchdog ends a run that does not finish in its time with
      - AXI4-Stream hold rule, whole episodes, s_axis_tready never low during the long stall
      - DR-13
    * - long_episode
-     - 128 instruments re-dirtied at full rate through DRAIN, close threshold 0
-     - the episode ends by the pop limit (2,048 to 2,184 records) within 2,048 x 4 + 2,000 cycles
-     - DR-14
+     - 512 instruments dirtied, then updates to the other instruments offered in every cycle of DRAIN, from the first low s_axis_tready on (the elastic buffer full). Then 128 instruments re-dirtied at full rate through DRAIN, close threshold 0
+     - in a 640-cycle window of the first episode, records exactly 4 cycles apart and 480 updates accepted, give or take 4 for the beats in flight to the buffer. The second episode ends by the pop limit (2,048 to 2,184 records) within 2,048 x 4 + 2,000 cycles
+     - drain arbitration, DR-14
    * - resets
      - core reset of 64 cycles in LIVE, CONFLATE, DRAIN and CLOSE, a 1,000-cycle core reset with APB accesses, APB reset of 4 cycles during an access and in an episode, a long APB reset, both resets from random states released in either order, scan shift entry and exit
      - ports idle in reset, a beat and an APB access in the first cycle after, counters cleared, settings resent, previous settings kept during an APB reset, apb_pslverr for reads that need the core in core reset, nothing lost by an APB reset, a clean start after scan shift
@@ -125,6 +125,24 @@ accepted writes of LOW and BUF_THRESHOLD by ``registers``, and the saturation
 of the first-sequence offset by ``seq_jump``. A shortened version of either
 run must keep those cases.
 
+RTL rules and equivalence
+-------------------------
+
+Seven modules, the top among them, hold immediate assertions of their own
+invariants, which fail a run in either simulator. The rule of ``cfm_top`` (dirty_agrees: the dirty
+FIFO count equals the dispatch's dirty count) is judged from the first
+core_clk edge after the first core reset has ended. A flag of the assertion
+code, 0 from its declaration, records that reset, so a random start of the
+registers before it cannot fire the rule. Synthesis drops the rules and the
+flag.
+
+Equivalence checking proves the placed and the routed netlists against the
+RTL with every unknown of the RTL held free, so the netlist must agree for
+each value that an unknown can take. The RTL creates no unknown. The
+reference reader reports one in ``cfm_top``, which is a default of its own
+making for an if/else-if chain with exclusive arms, and that default never
+reaches a register.
+
 Limits
 ------
 
@@ -137,3 +155,7 @@ Limits
   is not driven, because the run boundaries are found from sequence numbers.
 - scan shift is entered and left, but no chain is shifted through, because the
   chains are not stitched in the RTL.
+- The rules of the modules below the top are judged whenever their reset is
+  0, so they can fire from a random start before the first reset. Those of
+  ``cfm_dispatch``, ``cfm_splice``, ``cfm_slot_bank`` and ``cfm_dirty_fifo``
+  were seen to.
