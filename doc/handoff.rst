@@ -1,107 +1,257 @@
 Hand-off views
 ==============
 
-``cfm_top`` is delivered to the NIC top level as a hard block. ``make
-handoff`` builds its views from the routed design into ``build/handoff``. The
-target depends on the flow's final step, which is redone only when its inputs
-have changed, and every view is rebuilt when the design it comes from changes.
+``cfm_top`` goes to the NIC top level as a hard block. ``make handoff`` builds
+the views, constraints and reports that the top-level owner receives from the
+final layout of a flow run and from the sign-off run that checked it. It reads
+the layout and the sign-off reports where those runs left them and starts no
+layout or sign-off run of its own, so the closing ``make signoff`` comes
+first.
 
-Views
+========================= ===================== ===============================================
+Variable                  Default               Names
+========================= ===================== ===============================================
+``FLOW_DIR``              ``build/flow``        the flow run whose ``6_final`` layout goes out
+``SIGNOFF_DIR``           ``build/signoff``     the sign-off run of that layout
+``HANDOFF_DIR``           ``build/handoff``     the folder that is handed over
+``HANDOFF_ARRIVALS``      ``build/clock_checks  the clock arrival tables of the same layout
+                          /arrivals``
+========================= ===================== ===============================================
+
+For example, ``make handoff FLOW_DIR=build/flow_d SIGNOFF_DIR=build/signoff_d
+HANDOFF_DIR=build/handoff_dev`` builds the hand-off of an earlier run beside
+the main one. Every session of the router and every script writes under a
+temporary name and moves its file into place only when it has ended without an
+error. The sessions' logs and intermediate files stay in ``work/`` below the
+hand-off folder, which is not handed over.
+
+Files
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 48
+   :widths: 30 34 36
 
    * - File
-     - View
+     - Content
      - Made by
    * - ``cfm_top.gds``
      - layout, merged with the layouts of the cells and macros
      - the flow's merged GDS, copied
    * - ``cfm_top.lef``
-     - abstract with outline, pins, power straps and obstructions on every layer in use
+     - abstract: outline, signal pins, the VDD and VSS straps as pins, and every layer from M1 to M9 blocked over
+       the die
      - ``write_abstract_lef -bloat_occupied_layers`` in the router, from the final DEF
-   * - ``cfm_top_SS.lib``, ``cfm_top_TT.lib``, ``cfm_top_FF.lib``
+   * - ``cfm_top.v``
+     - routed netlist without fill, decap and tap cells, the netlist that equivalence checking proves against
+       the RTL
+     - the flow's final netlist, copied
+   * - ``cfm_top.physical.v``
+     - routed netlist with every cell and the VDD and VSS connections, for LVS at the top level
+     - ``write_verilog -include_pwr_gnd`` in the router, from the final DEF
+   * - ``cfm_top.spef``
+     - parasitics of the routed design, for SS, TT and FF alike (see Parasitics)
+     - the sign-off run's extraction, copied
+   * - ``cfm_top_func_SS.lib``, ``_TT``, ``_FF``
      - timing model of the func mode, one for each corner
      - ``write_timing_model`` in the router, one session for each corner
-   * - ``cfm_top.v``
-     - routed netlist without physical-only cells (fill, decap, taps)
-     - the flow's final netlist, copied
-   * - ``cfm_top.spef``
-     - parasitics of the routed design
-     - the flow's extraction, copied
-   * - ``cfm_top.func.sdc``, ``cfm_top.shift.sdc``
-     - constraints of the func and shift modes
-     - the committed constraints, copied
+   * - ``cfm_top_shift_SS.lib``, ``_TT``, ``_FF``
+     - timing model of the shift mode, one for each corner
+     - as above, from the shift constraints
+   * - ``cfm_top_func_SS.sdc`` and the other five
+     - constraints of one mode at one corner that stand alone (see Constraints)
+     - ``scripts/handoff_sdc.py resolve``, from the committed constraints timed on the final layout
+   * - ``skew_schedule.rst``
+     - the skew schedule
+     - ``doc/skew_schedule.rst``, copied when it names the final DEF by its SHA-256
+   * - ``reports/timing/``
+     - ``setup.rpt``, ``hold.rpt``, ``max_slew.rpt``, ``max_capacitance.rpt``, ``min_period.rpt`` and
+       ``min_pulse_width.rpt`` for each mode and corner, and ``summary.txt``
+     - copied from the sign-off run, summary by ``scripts/handoff_reports.py timing``
+   * - ``reports/port_budgets.txt``, ``reports/ports_*.tsv``
+     - budget, resolved delay, reconvergence credit and slack of every port, and the worst port of every bus
+     - ``scripts/handoff_sdc.py resolve`` and ``scripts/handoff_reports.py ports``
+   * - ``reports/clocks.txt``
+     - insertion delay of every clock and the largest slew on each clock tree, for each mode and corner
+     - ``scripts/handoff_reports.py clocks``, from the clock arrival tables
+   * - ``reports/ir_VDD.rpt``, ``reports/ir_VSS.rpt``, ``reports/ir_summary.txt``
+     - static drop of each rail, and the count and spacing of the feed points that the analysis assumed
+     - the sign-off run's drop analysis, summary by ``scripts/handoff_reports.py ir``
+   * - ``reports/ir_feed_points.toml``
+     - every feed point of the drop analysis, by net, layer and position in um
+     - ``signoff/cfm_top.power.toml``, copied
+   * - ``reports/hold_buffers.txt``
+     - hold-buffer area against the budget, and the SLVT share
+     - ``scripts/handoff_reports.py cells``, from the cell check of the sign-off run
+   * - ``reports/sdc_check_*.txt``
+     - timing with the delivered constraints against timing with the committed ones
+     - ``scripts/handoff_sdc.py compare``
+   * - ``reports/model_exceptions_func.txt``, ``_shift.txt``
+     - the exceptions that each mode's timing model leaves out, and what the top level adds
+     - ``scripts/handoff_exceptions.py``
+   * - ``reports/netlists.txt``
+     - the two netlists compared instance by instance
+     - ``scripts/handoff_netlists.py``
+   * - ``MANIFEST.txt``
+     - every file above with its size, SHA-256 and origin, the commit, the sign-off run and the layout
+     - ``scripts/handoff_manifest.py``
 
-Every session of the router reads the technology LEF, the LVT and SLVT cell LEFs,
-the LEFs of the three macros and the final DEF. Its log is kept in
-``build/handoff/work``. A view is written under a temporary name and moved into
-place only when the session has ended without an error and without a
-constraint that matched nothing.
+The sessions of the router read the technology LEF, the LVT and SLVT cell LEFs,
+the LEFs of the three macros and the final DEF. Each timing session loads the
+cell libraries of its own corner only.
+
+Manifest
+--------
+
+``MANIFEST.txt`` names the commit of the checkout, the files of the checkout
+that differ from it, the sign-off run with its verdict, and the layout. The
+manifest fails when the final DEF or GDS is not the file whose SHA-256 the
+sign-off run recorded, because the reports would then belong to another layout.
+It also fails when a committed constraint file differs from the one that the
+sign-off run read. ``HANDOFF_OTHER_CONSTRAINTS=1`` turns that second failure into
+a note in the manifest, for a development hand-off from an older run. A final
+hand-off is built without it and from a checkout with no changed file.
+
+Parasitics
+----------
+
+The platform's extraction rules (``rcx_patterns.rules``) hold a single RC
+model, so there is one RC corner and no max or min RC. The sign-off run
+extracts the layout once with these rules and times SS, TT and FF with the same
+parasitics. ``cfm_top.spef`` is that one file and serves all three corners. The
+make rule compares the sign-off run's files of the three corners and stops if
+they ever differ, so that a kit with several RC corners gets one file a corner
+and not a copy under another name. Wire variation is therefore not covered by
+the SS and FF timing. Only the derates of the constraints stand for it.
+
+Constraints
+-----------
+
+The committed constraints (``constraints/cfm_top.func.sdc`` and
+``constraints/cfm_top.shift.sdc``) set each port budget against the register
+clock pin nearest the clock's mean arrival, through the SDC procedures that
+the sign-off command installs (``/opt/signoff/sdc.tcl``), and find their
+registers with Tcl procs. Neither can be read without those procedures and a
+layout. The delivered constraints are written for each mode
+and corner in a timing session on the final layout and stand alone:
+
+1. The session reads the committed file, times the design and writes the
+   constraints as the timer holds them (``write_sdc``). Register lists are then
+   written out by name.
+2. It records the early and late arrival of the clock at every reference pin,
+   and for every port the worst setup and hold path with its clock delay and
+   reconvergence credit.
+3. ``scripts/handoff_sdc.py resolve`` replaces each port delay that has a
+   reference pin by a plain number, and writes a comment above each group
+   with the reference pin, the corner and both arrivals.
+
+An input delay becomes the budget plus the late arrival (``-max``) or the early
+arrival (``-min``) at the reference pin. An output delay becomes the budget
+less the early arrival (``-max``) or the late arrival (``-min``), and less the
+reconvergence credit that the timer gave the worst path of that port, because
+the launching register and the reference pin share part of the clock tree. The
+credit of each output is written in the comment above its lines. The arrivals
+differ by corner, so each corner has its own file.
+
+Each delivered file is then read in a fresh session with only the delivered
+netlist, the delivered SPEF and the cell libraries of its corner.
+``scripts/handoff_sdc.py compare`` fails on any warning or error while the file
+is read, on a ``source``, ``proc``, variable, reference pin or query other than
+``get_ports``, ``get_pins``, ``get_cells``, ``get_clocks``, ``get_lib_cells`` and
+``get_nets``, and on a difference of more than 1 ps from the committed
+constraints in the worst setup slack, the worst hold slack or the worst slack of
+any port. It also requires ``scan_mode`` and ``scan_en`` to be held by exactly one
+``set_case_analysis`` each (0 in func, 1 in shift) and to be named by no other
+command than ``set_driving_cell`` and ``set_load``. The layout flow's setting
+that frees ``scan_en`` (``flow/scan_en_free.sdc``) is therefore never part of a
+delivered file.
 
 Timing models
 -------------
 
-Each timing model is written in a session of its own, with only the
-libraries of its corner loaded, because with several corners in one session the
-fast model takes the slow corner's clock-to-output, which hides hold misses at
-the top level. The session reads the final DEF and SPEF, propagates the clocks of
-the built tree and writes the model of cell ``cfm_top`` in library
-``cfm_top_<corner>``.
+Each timing model is written in a session of its own with only its corner's
+libraries loaded, because with several corners in one session the fast model
+takes the slow corner's clock-to-output. The session reads the committed
+constraints of the mode without their ``set_driving_cell`` lines, because the
+model writer counts the port's driving cell into every arc and the top level,
+which drives the port with its own cell, would count a driver twice. The make
+rule writes ``work/cfm_top.func.views.sdc`` and ``work/cfm_top.shift.views.sdc``
+by leaving out every line that begins with ``set_driving_cell``, and stops if
+such a line goes on to the next line or if ``set_driving_cell`` is left outside
+a comment.
 
-=========== ================================= ================
-Corner      Cell libraries (LVT and SLVT)     Conditions
-=========== ================================= ================
-SS          ``asap7sc7p5t_*_SS_*``            0.63 V, 100 C
-TT          ``asap7sc7p5t_*_TT_*``            0.70 V, 25 C
-FF          ``asap7sc7p5t_*_FF_*``            0.77 V, 0 C
-=========== ================================= ================
+The shift models are delivered because the top level connects the sixteen
+scan chains of each instance to its own scan ports or to other instances, and
+times those paths against scan_clk. They hold the scan_in setup and hold checks
+and the scan_out clock-to-output arcs against scan_clk.
 
-The macros (``fakeram_256x128``, ``fakeram7_2048x39`` and
-``fakeregfile_128x64``) have a typical view only, and that view is loaded at
-every corner. Paths through the macros in the SS and FF models are therefore
-estimates.
+The model writer leaves out every path exception given with ``-through`` or
+``-to``. ``reports/model_exceptions_func.txt`` lists every exception of the
+delivered func constraints and, by reading the model, where each one meets a
+port. The crossing bounds between core_clk and apb_clk, and the bounds on the
+scan inputs behind the lockup latches, start at a clock and end at internal
+registers. No port of the model is checked against the other clock, so these
+exceptions concern internal paths only and the top level adds nothing for them.
+The two exceptions on each reset pin do meet a port:
 
-The models are made from the func constraints without their
-``set_driving_cell`` lines, because ``write_timing_model`` counts the port's
-driving cell into every arc and the top level, which drives the port with its
-own cell, would then count a driver twice. On the first routed block at SS,
-in models written by OpenROAD, the driver lowered the hold requirement of
-``s_axis_tvalid`` from 154 ps to 134 ps and raised the clock-to-output of
-``m_axis_tvalid`` from 543 ps to 554 ps, so a model made with it would let the
-top level close hold on about 20 ps that the block does not have. The make
-rule writes
-``build/handoff/work/cfm_top.views.sdc`` from ``constraints/cfm_top.func.sdc``
-by leaving out every line that begins with ``set_driving_cell``, so that the
-committed file stays the only copy of the constraints. It stops if such a line
-goes on to the next line or if ``set_driving_cell`` is left anywhere outside a
-comment.
+- ``core_rst_n`` and ``apb_rst_n`` are bound to one core_clk period (941 ps) up
+  to the first stage of their synchronizer, with the clock latency ignored. The
+  model checks each pin against its own clock instead (core_clk, or apb_clk at
+  10 ns). The top level must bound its path from the reset source to each pin
+  by its share of the 941 ps, because the model's setup check on ``apb_rst_n`` is
+  far looser.
+- Neither reset pin has a hold check in the block, but the model keeps one.
+  The top level must add ``set_false_path -hold`` to each reset pin of each
+  instance, so that no hold buffer is added for a check that the block does not
+  have.
 
-Notes on use
-------------
+The shift constraints have no exception.
 
-- The SPEF comes from one extraction with the platform's rules, and every
-  corner's model is timed with it.
-- Read without the layout flow's environment, the func constraints hold
-  ``scan_mode`` and ``scan_en`` at 0, so the timing models cover the func mode
-  only.
-- Both constraint files source the sign-off command's SDC helper, which places
-  the port budgets at the mean clock arrival of the port registers. The top
-  level needs that helper to read them.
+Checks of the hand-off
+----------------------
+
+``make handoff-bad`` builds the hand-off and then requires every check in it to
+reject a bad input, derived from the built files, with the line named below.
+
+================================ =============================================== ===============================
+Check                            Bad input                                       Must report
+================================ =============================================== ===============================
+``handoff_sdc.py resolve``       timing table without its end record             ``no end record``
+``handoff_sdc.py resolve``       port delay with an option it cannot resolve     ``cannot read the port delay``
+``handoff_sdc.py resolve``       missing written constraints                     ``cannot read``
+``handoff_sdc.py compare``       delivered file with the flow's ``scan_en``      ``scan_en is also named by``
+                                 setting
+``handoff_sdc.py compare``       delivered file that sources the sign-off        ``runs Tcl``
+                                 command's SDC procedures
+``handoff_sdc.py compare``       delivered file with a pin that does not exist,  ``reading the constraints gave``
+                                 read in a real session
+``handoff_sdc.py compare``       timing table whose worst slack has moved        ``FAIL worst setup``
+abstract session                 missing DEF                                     an error of the session
+``flow/handoff_sdc.tcl``         missing SPEF                                    ``cannot read``
+``handoff_exceptions.py``        missing model                                   ``cannot read``
+``handoff_reports.py clocks``    arrival table cut short                         ``no end record``
+``handoff_reports.py clocks``    arrival table of another layout                 ``was timed on``
+``handoff_reports.py cells``     cell check without its hold-buffer line         ``no result for hold buffers``
+``handoff_reports.py timing``    sign-off run without timing reports             ``is missing``
+``handoff_netlists.py``          a logic cell where a fill cell stood            ``no physical-only cell``
+``handoff_manifest.py``          missing sign-off report                         ``cannot read``
+``handoff_figures.py``           sign-off run without its own-check results      ``own_checks.txt``
+SPEF rule                        SPEF files of the three corners that differ     ``differ from those of SS``
+skew schedule rule               schedule that names another DEF                 ``from another layout``
+================================ =============================================== ===============================
 
 Not included
 ------------
 
-- The skew schedule and the timing and IR reports. They come from the sign-off
-  run and are delivered with the views.
-- A timing model of the shift mode, and power data in the timing models.
-- Antenna values in the LEF abstract. The abstract writer leaves them
-  out, so antenna rules on nets that cross the block edge must be checked on
-  the merged layout of the top level.
-- A CDL netlist for LVS.
-- Path exceptions given with ``-through`` or ``-to`` pins (the crossing bounds
-  and the false paths to scan inputs of the other domain), which the router's
-  model writer leaves out, with a warning that the model may be too tight at
-  those endpoints.
+- Antenna values in the LEF abstract, which the abstract writer leaves out.
+  Antenna rules on nets that cross the block edge must be checked on the
+  merged layout of the top level.
+- A CDL netlist. ``cfm_top.physical.v`` carries every cell and supply
+  connection for LVS instead.
+- Power data in the timing models.
+- Parasitics of a max or min RC corner, which the kit's rules do not give.
+
+The macros (``fakeram_256x128``, ``fakeram7_2048x39`` and ``fakeregfile_128x64``)
+have a typical view only, which stands in at every corner, so every path
+through a macro in the models, the constraints' timing and the reports is an
+estimate.

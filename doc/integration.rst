@@ -1,105 +1,153 @@
 Integration notes
 =================
 
-``cfm_top`` is a hard block with one supply pair (VDD, VSS) and four copies in
-the NIC, one for each consumer port. This document lists what the NIC top
-level needs to place, connect and time it.
+``cfm_top`` is a hard block with one supply pair (VDD and VSS), and the NIC
+carries four instances of it, one for each consumer port. Every instance is the
+same layout, so the figures below hold for each of them. The views and
+constraints come from ``make handoff``, which the Hand-off views document
+describes. The tables in this document are generated from the final layout and
+its sign-off run by ``make integration-figures`` (``scripts/handoff_figures.py``
+writes ``doc/integration_figures.rst``), and are written again whenever the
+layout changes.
 
-Pins and edges
---------------
+.. include:: integration_figures.rst
+   :start-after: .. part status
+   :end-before: .. end of part status
 
-.. list-table::
-   :header-rows: 1
+Placement and pins
+------------------
 
-   * - Interface
-     - Edge
-   * - s_axis_*, apb_*, apb_clk,
-     - west
-   * - apb_rst_n, core_rst_n
-     - 
-   * - m_axis_*, dma_fill_level
-     - east
-   * - core_clk
-     - south edge, at the southwest corner
-   * - scan_*
-     - south
+The outline is the abstract's, with every layer from M1 to M9 blocked over the
+die. The top level therefore places no cell and routes no wire over the block,
+and reaches every signal pin from outside the die. Data flows west to east, so
+the normalizer sits west of each instance and the DMA engine east of it. The
+clock enters at the southwest corner.
 
-Data flows west to east, so the normalizer should sit west of the block and
-the DMA engine east of it.
+.. include:: integration_figures.rst
+   :start-after: .. part pins
+   :end-before: .. end of part pins
 
-Clocks and resets
------------------
+Inside the block, signals route on M2 to M7, and M8 and M9 carry only the
+power grid. ``flow/pins.tcl`` places the pins by interface edge.
 
-core_clk must arrive at the southwest corner pin from the NIC clock spine. The
-block's insertion delay to every core_clk sink is held at or below 350 ps at
-SS, and the four instances are built alike so that their arrivals balance.
-apb_clk is asynchronous to core_clk. The clocks must run while a reset is
-asserted. core_rst_n must stay low for at least 64 core_clk cycles and
-apb_rst_n for at least 4 apb_clk cycles. Both are asynchronous at the pins and
-synchronized inside the block.
+Clocks
+------
 
-Port budgets
-------------
+core_clk comes from the NIC clock spine to the pin at the southwest corner.
+The insertion delay below is the late arrival at each clock pin, with the late
+derate of the constraints, counted from the block's clock pin. Register pins
+and the memories' clock pins are listed apart, because the memories' clocks
+are scheduled early on purpose (see the skew schedule). The top level balances
+the four instances by giving their core_clk pins the same arrival, since the
+insertion delay inside is the same for each.
 
-The budgets below count from the mean clock arrival at the block's port
-registers, and every port has a register directly behind it.
+.. include:: integration_figures.rst
+   :start-after: .. part insertion
+   :end-before: .. end of part insertion
 
-.. list-table::
-   :header-rows: 1
+apb_clk is asynchronous to core_clk and needs no balance with it. scan_clk
+runs only in shift mode, at 10 ns, and reaches every flip-flop through the
+clock mux of its domain.
 
-   * - Ports
-     - Budget (func)
-     - Clock
-   * - s_axis_*
-     - 375 ps input and output delay
-     - core_clk
-   * - m_axis_*
-     - 470 ps input and output delay
-     - core_clk
-   * - dma_fill_level
-     - 515 ps input delay
-     - core_clk
-   * - apb_p*
-     - 4 ns input and output delay
-     - apb_clk
-   * - scan_in, scan_out
-     - 40% of the period (func), 4 ns (shift)
-     - scan_clk in shift
+Port timing
+-----------
 
-Each port is specified with a BUFx2_ASAP7_75t_L driver and a 5 fF load.
+Every port budget counts from the mean arrival of its clock at the block's
+port registers, so a top-level path into a port sees the budget plus that
+arrival. The delivered constraints give each budget resolved to a plain number
+for each corner, and their comments give the reference pin and its arrival. The
+table gives the budget (maximum and minimum delay, in ps) and the worst slack
+of each bus with the committed constraints on the final layout.
 
-Modes
------
+.. include:: integration_figures.rst
+   :start-after: .. part ports
+   :end-before: .. end of part ports
 
-Two constraint sets are delivered, one for each mode: ``func`` (scan_mode and
-scan_en at 0) and ``shift`` (both at 1, scan_clk on every flip-flop). Capture
-at speed is not a mode of this block.
+Each input is specified with a BUFx2_ASAP7_75t_L driver and each output with a
+5 fF load. The timing models leave out the bounds of the two reset pins, and
+the top level must add them:
 
-Hand-off views
---------------
+- a bound on the path from the reset source to ``core_rst_n`` and to
+  ``apb_rst_n`` of its share of one core_clk period (941 ps), with the clock
+  latency ignored, because the block uses the rest of that period up to the
+  first synchronizer stage
+- ``set_false_path -hold`` to both reset pins, because the block has no hold
+  check there and the models do
 
-The hand-off consists of the GDS, the LEF abstract, Liberty timing views for
-SS, TT and FF, the netlist, SPEF, the constraints of both modes, the skew
-schedule and the timing and IR reports. ``make handoff`` builds the views from
-the routed design into ``build/handoff``, as the hand-off views document
-describes. The Liberty views are written in one session for each corner from
-constraints without set_driving_cell, because the model writer counts the
-port's driving cell into every arc otherwise. Both constraint files source the
-sign-off helper that places port budgets at the mean clock arrival, so the top
-level needs that helper to read them.
+Resets and modes
+----------------
+
+Both reset pins are active low, asynchronous at the pin and synchronized inside
+the block. The clocks must run while a reset is asserted. ``core_rst_n`` must be
+held low for at least 64 core_clk cycles and ``apb_rst_n`` for at least 4 apb_clk
+cycles. They may be asserted and released in any order. The Interface
+specification (section Resets) gives what each reset clears and the cycles
+after its release.
+
+The mode pins are set by the top level, and by the tester in shift mode:
+
+======= ============= =========== ========= =====================================
+Mode    ``scan_mode`` ``scan_en`` scan_clk  core_clk and apb_clk
+======= ============= =========== ========= =====================================
+func    0             0           held low  running
+shift   1             1           10 ns     held low
+======= ============= =========== ========= =====================================
+
+While ``scan_mode`` is 0, every ``scan_out`` pin is 0. While it is 1, both reset
+forces are held off, so a reset pin has no effect on the shift.
+
+Scan chains
+-----------
+
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, shifted by scan_clk
+with ``scan_mode`` and ``scan_en`` at 1. The chains are stitched by placement,
+and a chain inverts once for each flop and each inverter on it, so its parity is
+given below. Where a chain passes from one clock domain to the other, a lockup
+latch on the launching domain's clock holds the bit until the falling edge.
+Every chain starts and ends in the core_clk domain, so no scan pin is timed
+against apb_clk. The Scan document gives the tracing and the shift simulation.
+
+.. include:: integration_figures.rst
+   :start-after: .. part scan
+   :end-before: .. end of part scan
 
 Supplies
 --------
 
-VDD and VSS are block pins on the M9 straps, 1.6 um wide and 21.6 um apart in
-each net. The drop analysis feeds each net at points 50 um apart along every
-one of its M9 straps, as bumps or a top-level grid on M9 would. The macro
-powers of the requirements (3 mW for each 256x128 SRAM, 2 mW for the FIFO and
-1 mW for each register file) are added to the workload power.
+VDD and VSS are block pins on the M9 straps of the grid (``flow/pdn.tcl``). The
+straps run north to south, 1.6 um wide, with a strap of each net every 10.8 um.
+M8 carries the same mesh east to west under them. The drop analysis of the
+block feeds each net at ideal sources on its M9 straps, at the points that
+``scripts/power_sources.py`` writes into ``signoff/cfm_top.power.toml``, and adds
+the macro powers of the Specification (section Power) to the workload power.
 
-Scan
-----
+.. include:: integration_figures.rst
+   :start-after: .. part supply
+   :end-before: .. end of part supply
 
-Sixteen chains of 1,283 or 1,284 flops run from scan_in[i] to scan_out[i].
-Each scan output is gated by scan_mode, so it is 0 in functional operation.
-The scan document gives the chains, their inversion and the shift timing.
+The top level must contact every M9 strap of both nets at least this densely
+(bumps, or vias from a top-level grid), or the block's drop grows beyond the
+figure above. The drops of the two levels add, so the 3% of each rail is
+shared between the block and the top level. The top level's own drop up to
+the M9 contacts must stay within the difference between 3% and the block's
+figure.
+
+What the figures rest on
+------------------------
+
+- The memories have a typical timing view only, derated by 10% and used at
+  every corner. Every path and arrival through a memory is an estimate.
+- The memories' power is the Specification's estimate (3, 2 and 1 mW), and the
+  cell activity comes from a testbench run without cell delays, so glitch power
+  is left out. The drop figures are estimates.
+- The kit gives one RC corner, so SS and FF are timed with the same
+  parasitics and wire variation rests on the derates alone.
+- The insertion delays come from the clock arrival tables, which are timed
+  with the flow's own extraction of the final layout. The sign-off run extracts
+  the same layout with its own via resistances, so its arrivals can differ by a
+  few ps.
+- The drop analysis takes the feed points as ideal sources at the supply
+  voltage.
+- The port slacks are those of the committed constraints in the hand-off's own
+  timing session, whose reference pins can differ from those that the sign-off
+  run chose, so they can differ from the sign-off figures by a few ps.

@@ -1,4 +1,5 @@
-# hand-off views: the abstract, or the timing model of one corner
+# hand-off views: the abstract, the netlist with every cell, or the timing
+# model of one mode and corner
 
 foreach lef $::env(HANDOFF_LEFS) {
   read_lef $lef
@@ -8,6 +9,18 @@ if {$::env(HANDOFF_VIEW) eq "abstract"} {
   read_def $::env(HANDOFF_DEF)
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_OUT)
   exit
+}
+
+# Fill, decap and tap cells have only supply pins, so this netlist carries
+# the supply connections of every cell.
+if {$::env(HANDOFF_VIEW) eq "netlist"} {
+  read_def $::env(HANDOFF_DEF)
+  write_verilog -include_pwr_gnd $::env(HANDOFF_OUT)
+  exit
+}
+
+if {$::env(HANDOFF_VIEW) ne "timing"} {
+  error "handoff: unknown view '$::env(HANDOFF_VIEW)'"
 }
 
 # Only one corner is loaded, because with several in one session the fast
