@@ -27,7 +27,7 @@ First review
      - serious
      - A -100 ps slot SRAM offset against 280 ps put the far bank's SRAM clocks at 180 ps, below the 230 ps that the wire needs.
      - Balanced arrival set from the far bank (about 300 ps), early groups as ungated branches, slot SRAMs at -40 ps, no late group.
-     - Insertion and skew-schedule scripts on the routed design. Open: no tree is built yet.
+     - Insertion and skew-schedule scripts on the routed design. Route-8: every memory group within 5 ps of its intent at SS, and the latest sink at 344.8 ps (runs/insertion.rst).
    * - DR-3
      - serious
      - Half-rate updates to distinct dirty instruments of one bank fill its port, so a drain every four cycles from that bank cannot fit.
@@ -123,3 +123,53 @@ as written and is fixed in the specification.
      - The opening fence carried only the first skipped sequence and a count, not the skipped range.
      - The opening fence carries the first and the last sequence skipped so far.
      - Bench fence checks.
+
+Closure review
+--------------
+
+These cases were found by reading the first routed sign-off (route-6) and the
+project's own checks against the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R-1
+     - serious
+     - Shift hold missed by 70 ps at FF from the APB settings flops into the core, and scan_clk reached the core clock mux at a 516 ps slew, because its wire to both muxes was unbuffered and the APB delay buffers were sized on placement estimates.
+     - scan_clk has its own chain of buffers to each clock mux, and delay buffers in front of the APB mux's scan input, counted by timing shift mode on the placed tree and trimmed after routing, balance the two trees; shift hold is repaired after the tree and again after routing with the shift constraints, at the functional margin.
+     - Route-7 and route-8 sign-off (slack, electrical); the shift balance group of the skew schedule.
+   * - R-2
+     - serious
+     - The own clock check found no timed edge at the 11,064 flops behind the bank clock gates in shift mode and counted them nowhere.
+     - The check times those gates with their test enable free and scan_en held at the flops' SE pins, and fails on any untimed sink. Sign-off's own shift timing clocks all of them (runs/shift_gated_flops.rst).
+     - make clock-check, its bad case untimed_shift_SS.tsv.
+   * - R-3
+     - serious
+     - The latest core_clk sink arrived at 351.8 ps at SS, over the 350 ps limit.
+     - An SLVT tree, and no load of the shift chains on the tree's root; eleven other attempts were dropped (runs/insertion.rst). Route-8: 344.8 ps, no sink over 350 ps.
+     - make clock-check (insertion).
+   * - R-4
+     - serious
+     - The slot SRAM clock pins arrived -87 to -22 ps against -40 +/- 15 ps, because they were hung by placement estimates.
+     - A post-route clock ECO measures each hung pin on extracted parasitics and sizes its buffer or adds one ahead of it, routes and extracts again, in three rounds.
+     - make clock-check (schedule), route-7 and route-8.
+   * - R-5
+     - minor
+     - Equivalence took every unknown of the reference as don't-care.
+     - The unknowns are defaults that the reference reader builds for exclusive if/else-if arms and reach no register; equivalence now keeps them free (runs/equivalence_x.rst).
+     - make equivalence, make equivalence-routed.
+   * - R-6
+     - minor
+     - The dirty_agrees rule fired from a random register start before the first reset.
+     - The rule is judged only after a core reset has been seen; the netlist is unchanged.
+     - Four-state runs from a random start (runs/equivalence_x.rst).
+   * - R-7
+     - minor
+     - Mutants 90, 100 and 23 survived.
+     - The DRAIN share of updates and drains is specified and tested (catches 100); when each bank's gate is open is specified, but the bench may not look inside the design, so 90 survives; 23 is shown by argument to change no output (runs/mutants.rst).
+     - Sign-off mutants, mut4: 28 of 30 and 18 of 20.

@@ -150,15 +150,28 @@ built. The skew schedule, generated from the routed design, lists each group's
 intent and its post-route arrival at SS and FF. The SS arrival must lie within
 15 ps of intent and every offset within 120 ps of the balanced arrival.
 
-As built, the tree builder buffers the wire from the clock mux at the
-southwest corner to the tree's root, and the nets of the tree above the
-leaves route on M6 and M7 (97% of their wire in the first routed layout).
-Each memory clock pin is driven by a buffer of its own from an ungated branch
-that arrives early enough for the pin's intent. In shift mode scan_clk
-reaches both trees through their clock muxes, and delay buffers in front of
-the scan input of the APB clock mux make the APB tree arrive with the core
-tree, so that the shift paths between the domains and the APB ports keep
-their hold.
+As built, the tree builder buffers the wire from the clock pin at the
+southwest corner to the clock mux, which it places near the centre of the
+sinks, and builds the tree below the mux of SLVT buffers. The nets of the
+tree above the leaves route on M6 and M7. Each memory clock pin is driven by
+a buffer of its own from an ungated branch that arrives about 12 ps earlier
+than the pin's intent, and after routing a clock ECO on extracted parasitics
+sizes that buffer, or puts a second one ahead of it, until the pin lies
+within 4 ps of its intent. The ECO moves no pin to another branch, because
+the wire that a move adds to a branch delays every sink below it.
+
+In shift mode scan_clk reaches the core tree through a chain of its own, five
+buffers on the line from its pin to the core clock mux, and the APB tree
+through a second chain of three strong buffers to the APB clock mux. The APB
+tree must arrive with the core tree in shift mode, so delay buffers in front
+of the APB mux's scan input make up the core tree's delay. Their number is
+found by timing shift mode on the placed tree, aiming 12 ps early, and the
+post-route ECO trims the last of them as it does a memory pin. Functional
+mode does not see them, and no net of the core tree reaches the APB tree.
+The constraints of functional mode time the ports against their own clocks
+and give the crossings no hold check, so a step after the tree repairs hold
+with the shift constraints alone, and the post-route ECO repeats it on
+extracted parasitics, both at the margin of functional mode (10 ps).
 
 Floorplan
 ---------

@@ -139,7 +139,7 @@ set core_flops $core_only
 utl::report "clock ECO: [llength $core_flops] core flops, [llength $apb_flops] APB flops"
 
 # hung pins: memory clock pins behind memory_clock buffers, and the APB
-# mux's scan input behind the shift clock gate
+# mux's scan input behind the last shift delay buffer
 set hung {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -171,7 +171,6 @@ proc cfm_error {kind iterm early flops apb_flops} {
 # every sink below it. Every round routes the changes and extracts again.
 set tolerance $::env(CFM_ECO_CLOCK_TOLERANCE)
 set buffer_sizes $::env(CFM_ECO_CLOCK_BUFFERS)
-set gate_sizes $::env(CFM_ECO_CLOCK_GATES)
 set db [ord::get_db]
 set added 0
 global_route -start_incremental
@@ -182,7 +181,7 @@ for {set round 1} {$round <= $::env(CFM_ECO_CLOCK_ROUNDS)} {incr round} {
     lassign $entry kind iterm early
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set cell [[[$iterm getNet] getFirstOutput] getInst]
-    set sizes [expr {$kind eq "apb" ? $gate_sizes : $buffer_sizes}]
+    set sizes $buffer_sizes
     set error [cfm_error $kind $iterm $early $core_flops $apb_flops]
     set first $error
     for {set step 0} {$step < $::env(CFM_ECO_CLOCK_STEPS) && abs($error) > $tolerance} {incr step} {
@@ -206,12 +205,19 @@ for {set round 1} {$round <= $::env(CFM_ECO_CLOCK_ROUNDS)} {incr round} {
 
       # a buffer ahead of the cell, beside it
       set input [$cell findITerm A]
+      set input_net [$input getNet]
+      set kept [$input_net isDoNotTouch]
+      $input_net setDoNotTouch 0
       lassign [cfm_center_of $input] x y
       set buffer [insert_buffer -buffer_cell [lindex $buffer_sizes 0] -load_pins [cfm_pin_of $input] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name clock_trim_$added -net_name clock_trim_$added]
       set_dont_touch $buffer
       $cell setDoNotTouch 1
+      if {$kept} {
+        $input_net setDoNotTouch 1
+        [$input getNet] setDoNotTouch 1
+      }
       incr added
       set cell [$block findInst [get_full_name $buffer]]
       set sizes $buffer_sizes

@@ -108,8 +108,6 @@ if {$core_mux eq "" || $apb_mux eq ""} {
   utl::error FLW 974 "clock tree: the clock muxes are not found"
 }
 
-# the APB clock mux leaves scan_clk, see below
-[$apb_mux findITerm $::env(CFM_SHIFT_MUX_SCAN_PIN)] disconnect
 set scan_port [$block findBTerm scan_clk]
 set scan_box [lindex [$scan_port getBPins] 0]
 set scan_box [$scan_box getBBox]
@@ -132,7 +130,33 @@ for {set stage $stages} {$stage > 0} {incr stage -1} {
   set load [cfm_pin_of [$buffer_inst findITerm A]]
 }
 
-# the chain is kept from here on, since a later repair would size it for
+# APB tree in shift mode
+#
+# In shift mode the APB tree must arrive with the core tree, whose path from
+# the scan_clk pin runs through the chain above, the core mux and the whole
+# core tree. A second chain of strong buffers takes scan_clk from its pin to
+# the APB clock mux, and delay buffers in front of the mux's scan input make
+# up the rest, so that functional mode does not see them and no net of the
+# core tree reaches the APB tree. Their count is found below by timing shift
+# mode on the placed tree.
+set apb_scan_pin [$apb_mux findITerm $::env(CFM_SHIFT_MUX_SCAN_PIN)]
+lassign [cfm_center_of $apb_scan_pin] apb_x apb_y
+set apb_length [ord::dbu_to_microns [expr {abs($apb_x - $port_x) + abs($apb_y - $port_y)}]]
+set apb_stages [expr {int(ceil($apb_length / $::env(CFM_SHIFT_CLOCK_SPACING)))}]
+set load [cfm_pin_of $apb_scan_pin]
+for {set stage $apb_stages} {$stage > 0} {incr stage -1} {
+  set share [expr {($stage - 0.5) / double($apb_stages)}]
+  set x [ord::dbu_to_microns [expr {round($port_x + $share * ($apb_x - $port_x))}]]
+  set y [ord::dbu_to_microns [expr {round($port_y + $share * ($apb_y - $port_y))}]]
+  set buffer [insert_buffer -buffer_cell $::env(CFM_SHIFT_CLOCK_BUFFER) -load_pins $load -location [list $x $y] \
+    -buffer_name shift_clock_$stage -net_name shift_clock_$stage]
+  set buffer_inst [$block findInst [get_full_name $buffer]]
+  lappend scan_buffers $buffer_inst
+  set load [cfm_pin_of [$buffer_inst findITerm A]]
+}
+utl::report [format "clock tree: scan_clk reaches the APB clock mux through %d buffers over %.1f um" $apb_stages $apb_length]
+
+# the chains are kept from here on, since a later repair would size them for
 # functional mode, where scan_clk is held low
 foreach buffer_inst $scan_buffers {
   $buffer_inst setDoNotTouch 1
@@ -140,22 +164,6 @@ foreach buffer_inst $scan_buffers {
 }
 [$scan_port getNet] setDoNotTouch 1
 utl::report [format "clock tree: scan_clk reaches the core clock mux through %d buffers over %.1f um" $stages $length]
-
-# APB tree in shift mode
-#
-# In shift mode the APB tree must arrive with the core tree. Its clock mux
-# takes its scan input from a core tree branch, which carries scan_clk in
-# shift mode, at the arrival that makes up for the APB tree's own delay. In
-# functional mode the mux shuts that input out.
-set apb_scan_pin [$apb_mux findITerm $::env(CFM_SHIFT_MUX_SCAN_PIN)]
-set apb_sum 0.0
-set apb_count 0
-foreach clock_pin [all_registers -clock [get_clocks apb_clk] -edge_triggered -clock_pins] {
-  set apb_sum [expr {$apb_sum + [get_property $clock_pin arrival_max_rise]}]
-  incr apb_count
-}
-set apb_tree_delay [expr {$apb_sum / $apb_count - [get_property [cfm_pin_of [$apb_mux findITerm A1]] arrival_max_rise]}]
-utl::report [format "clock tree: the APB tree takes %.1f from its clock mux to the mean of %d flops" $apb_tree_delay $apb_count]
 
 # memory clock pins hung on early branches, each at its intended offset and
 # a little early, since the post-route ECO trims by adding delay
@@ -253,109 +261,45 @@ foreach entry $hung_pins {
     [expr {[get_property $pin arrival_max_rise] - $intent}] [expr {$flop_mean - [get_property $pin arrival_max_rise]}]]
 }
 
-# APB tree in shift mode
+# shift balance
 #
-# An AND gate with scan_mode drives the APB mux's scan input, so that
-# core_clk stays off the APB tree in functional mode. The gate stands beside
-# the mux, and a chain of buffers brings it a core tree branch from the
-# centre, where the early branches are, since the APB tree must start about
-# its own delay before the core flops. The chain carries core_clk in
-# functional mode, so it is routed as a clock, and scan_clk in shift mode.
-# Its head takes the branch near the core clock mux that brings the APB
-# flops closest to CFM_MEMORY_CLOCK_BIAS ahead of the core flops, timed in
-# shift mode itself, with scan_clk let through the muxes for the time. The
-# head is small, so that an early branch keeps its pace.
-set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CFM_SHIFT_CLOCK_GATE)] shift_clock_gate]
-set gate_net [odb::dbNet_create $block shift_clock]
-[$gate findITerm Y] connect $gate_net
-$apb_scan_pin connect $gate_net
-[$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
-[$gate findITerm A] connect [[$core_mux findITerm Y] getNet]
-lassign [cfm_center_of $apb_scan_pin] gate_x gate_y
-$gate setLocation $gate_x $gate_y
-$gate setPlacementStatus PLACED
-
-lassign [cfm_center_of [$core_mux findITerm Y]] start_x start_y
-set length [ord::dbu_to_microns [expr {abs($gate_x - $start_x) + abs($gate_y - $start_y)}]]
-set stages [expr {int(ceil($length / $::env(CFM_SHIFT_CLOCK_SPACING)))}]
-set load [cfm_pin_of [$gate findITerm A]]
-set chain {}
-for {set stage $stages} {$stage > 0} {incr stage -1} {
-  set share [expr {($stage - 1) / double($stages)}]
-  set x [ord::dbu_to_microns [expr {round($start_x + $share * ($gate_x - $start_x))}]]
-  set y [ord::dbu_to_microns [expr {round($start_y + $share * ($gate_y - $start_y))}]]
-  set cell [expr {$stage == 1 ? $::env(CFM_SHIFT_CLOCK_HEAD) : $::env(CFM_SHIFT_CLOCK_BUFFER)}]
-  set buffer [insert_buffer -buffer_cell $cell -load_pins $load -location [list $x $y] \
-    -buffer_name shift_clock_$stage -net_name shift_clock_$stage]
-  set head [$block findInst [get_full_name $buffer]]
-  lappend chain $head
-  set load [cfm_pin_of [$head findITerm A]]
-}
-utl::report [format "clock tree: the APB clock mux's gate is fed by %d buffers over %.1f um" $stages $length]
-
-set below_mux {}
-set queue [list [[$core_mux findITerm Y] getNet]]
-while {[llength $queue] > 0} {
-  set queue [lassign $queue net]
-  if {[dict exists $below_mux [$net getName]]} {
-    continue
-  }
-  dict set below_mux [$net getName] 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] && [lsearch -exact $chain $inst] < 0} {
-      set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lappend queue [$output getNet]
-      }
-    }
-  }
-}
-
+# Delay buffers go in front of the APB mux's scan input, beside it, one at a
+# time, until the APB flops arrive CFM_MEMORY_CLOCK_BIAS ahead of the core
+# flops, with scan_clk let through the muxes for the time. The post-route
+# ECO trims the last of them.
 set apb_clock_pins [all_registers -clock [get_clocks apb_clk] -edge_triggered -clock_pins]
-set core_clock_pins {}
-foreach clock_pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
-  if {[lsearch -exact $apb_clock_pins $clock_pin] < 0} {
-    lappend core_clock_pins $clock_pin
-  }
-}
-set candidates {}
-dict for {net_name branch} $branches {
-  lassign $branch arrival x y
-  set distance [ord::dbu_to_microns [expr {abs($x - $start_x) + abs($y - $start_y)}]]
-  if {[dict exists $below_mux $net_name] && $distance <= $::env(CFM_SHIFT_CLOCK_REACH)} {
-    lappend candidates $net_name
-  }
-}
-if {[llength $candidates] == 0} {
-  utl::error FLW 975 "clock tree: no branch below the core clock mux within reach of its centre"
-}
-
+set core_clock_pins [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins]
 set_case_analysis 1 [get_ports scan_mode]
 unset_case_analysis [get_ports scan_clk]
 create_clock -name shift_balance -period 10000 [get_ports scan_clk]
 set_propagated_clock [get_clocks shift_balance]
-set best ""
-set best_error 1e30
-foreach net_name $candidates {
-  [$head findITerm A] disconnect
-  [$head findITerm A] connect [$block findNet $net_name]
+set delay_cells {}
+[$apb_scan_pin getNet] setDoNotTouch 0
+lassign [cfm_center_of $apb_scan_pin] apb_x apb_y
+estimate_parasitics -placement
+set error [expr {[cfm_mean_arrival $apb_clock_pins] - [cfm_mean_arrival $core_clock_pins] + $bias}]
+utl::report [format "clock tree: in shift mode the APB flops arrive %.1f from %.0f ahead of the core flops" $error $bias]
+while {$error < 0 && [llength $delay_cells] < $::env(CFM_SHIFT_DELAY_STEPS)} {
+  set buffer [insert_buffer -buffer_cell $::env(CFM_SHIFT_DELAY_CELL) -load_pins [cfm_pin_of $apb_scan_pin] \
+    -location [list [ord::dbu_to_microns $apb_x] [ord::dbu_to_microns $apb_y]] \
+    -buffer_name shift_delay_[llength $delay_cells] -net_name shift_delay_[llength $delay_cells]]
+  set_dont_touch $buffer
+  lappend delay_cells $buffer
   estimate_parasitics -placement
   set error [expr {[cfm_mean_arrival $apb_clock_pins] - [cfm_mean_arrival $core_clock_pins] + $bias}]
-  utl::report [format "clock tree: APB clock mux on %s, %.1f from its aim" $net_name $error]
-  if {abs($error) < abs($best_error)} {
-    set best $net_name
-    set best_error $error
-  }
 }
-[$head findITerm A] disconnect
-[$head findITerm A] connect [$block findNet $best]
-$gate setDoNotTouch 1
-foreach buffer_inst $chain {
-  $buffer_inst setDoNotTouch 1
+if {$error < -$window} {
+  utl::error FLW 975 "clock tree: the APB tree is still [format %.1f [expr {-$error}]] ps early in shift mode"
 }
-utl::report [format "clock tree: in shift mode the APB flops arrive %.1f from %.0f ahead of the core flops, \
-  through %s of %d branches tried" $best_error $bias $best [llength $candidates]]
+set net [$apb_scan_pin getNet]
+while {[$net getFirstOutput] ne "NULL"} {
+  $net setDoNotTouch 1
+  set driver [[$net getFirstOutput] getInst]
+  $driver setDoNotTouch 1
+  set net [[$driver findITerm A] getNet]
+}
+utl::report [format "clock tree: %d delay buffers before the APB clock mux, the APB flops %.1f from %.0f ahead of the core flops" \
+  [llength $delay_cells] $error $bias]
 delete_clock [get_clocks shift_balance]
 set_case_analysis 0 [get_ports {scan_clk scan_mode}]
 global_connect

@@ -92,7 +92,6 @@ export CFM_ECO_CLOCK_ROUNDS = 3
 export CFM_ECO_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
   BUFx16f_ASAP7_75t_L
-export CFM_ECO_CLOCK_GATES = AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_L
 
 # tree nets above the leaves on M6 and M7
 export MIN_CLK_ROUTING_LAYER = M6
@@ -100,13 +99,12 @@ export MIN_CLK_ROUTING_LAYER = M6
 # final report: the straps on M8 and M9 get the resistance of the extraction rules
 export PRE_FINAL_REPORT_TCL = $(CFM_FLOW)/final_rc.tcl
 
-# scan clock: a buffer chain from its pin to the core clock mux; the APB
-# clock mux takes its scan input from a core tree branch
+# scan clock: a buffer chain from its pin to each clock mux, and delay
+# buffers in front of the APB mux that balance the trees in shift mode
 export CFM_SHIFT_MUX_SCAN_PIN = B1
 export CFM_SCAN_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export CFM_SCAN_CLOCK_SPACING = 60
-export CFM_SHIFT_CLOCK_GATE = AND2x4_ASAP7_75t_L
-export CFM_SHIFT_CLOCK_HEAD = BUFx4_ASAP7_75t_SL
 export CFM_SHIFT_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
 export CFM_SHIFT_CLOCK_SPACING = 90
-export CFM_SHIFT_CLOCK_REACH = 60
+export CFM_SHIFT_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CFM_SHIFT_DELAY_STEPS = 30
