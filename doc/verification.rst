@@ -108,14 +108,14 @@ a ``?:`` and each case item.
      - Covered
      - Bar
    * - Lines
-     - 689 of 689 (100%)
+     - 692 of 692 (100%)
      - 90%
    * - Branches
-     - 320 of 320 (100%)
+     - 322 of 322 (100%)
      - 90%
 
 The figures were produced by
-``signoff run signoff/cfm_top.toml -j 4 --only coverage`` at commit 77d4009,
+the coverage group of the sign-off run route-8 at commit 6564f47,
 with the runs listed above. No line or branch is excluded, and the sign-off
 configuration holds no coverage exclusion.
 

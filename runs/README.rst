@@ -20,6 +20,8 @@ route-3      66b4563 sign-off       +66.9     0       -141.8    0        0     1
 route-4      0dae625 sign-off (4)   --        --      -136.2    0        --    --                    route_3.rst
 route-5      4879987 power, drop    --        --      --        0        --    --                    route_3.rst
 route-6      e90b3d9 sign-off       +111.1    0       -70.3     0        0     16,984                route_6.rst
+route-7      2b4ab96 sign-off       +115.6    0       +10.4     0        0     17,234                route_7.rst
+route-8      6564f47 sign-off       +77.8     0       +9.9      0        0     17,271                route_8.rst
 ============ ======= ============== ========= ======= ========= ======== ===== ===================== =================
 
 (1) from a single global route of the placed design, outside the flow's own

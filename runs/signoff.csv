@@ -5,16 +5,16 @@ cfm_top,bench_drain_cycles_per_record,1.826
 cfm_top,bench_live_latency_cycles,6
 cfm_top,bench_traffic_end_ns,8130.7
 cfm_top,bench_traffic_start_ns,219.7
-cfm_top,cell_area_um2,16983.5
+cfm_top,cell_area_um2,17271
 cfm_top,core_area_um2,74678.5
 cfm_top,die_area_um2,75873.9
 cfm_top,excepted_endpoints,702
-cfm_top,exceptions,20
-cfm_top,hold_slack_ns,-0.070332
+cfm_top,exceptions,19
+cfm_top,hold_slack_ns,0.009918
 cfm_top,max_delays_ns,0.941
 cfm_top,period_ns,0.941
-cfm_top,power_mw,161.99
-cfm_top,setup_slack_ns,0.111095
+cfm_top,power_mw,162.598
+cfm_top,setup_slack_ns,0.077764
 cfm_top,synth_cells,107680
 cfm_top,timed_endpoints,87930
-cfm_top,wire_length_um,1.36388e+06
+cfm_top,wire_length_um,1.36621e+06

@@ -12,16 +12,18 @@ SRAM macros, an elastic buffer in four register files and a dirty FIFO in one
 
 ![cfm_top after routing](doc/images/cfm_top_routed.png)
 
-The design is not signed off. It has been taken through scan stitching, the
-clock tree, routing and the merged GDS, and a whole `make signoff` has run on
-it; what it failed stands in signoff/pending with its figure and cause. The
-SRAMs have typical views only, so every timing, power and drop figure that
-involves them is an estimate. The block is one flat level, so sign-off's
-timing is the flat timing of the block.
+The block is signed off: one complete `make signoff` from a clean clone of
+commit 6564f47 (run route-8) gave SIGNOFF PASS, and every one of the
+project's own checks passed. Release 1.0 of the hand-off is that layout,
+built by `make handoff` from the same run. The SRAMs have typical views only,
+so every timing, power and drop figure that involves them is an estimate.
+The block is one flat level, so sign-off's timing is the flat timing of the
+block.
 
 ## RTL freeze
 
-The RTL is frozen; its last change is commit ff25308. The outline
+The RTL is frozen; its last change to the logic is commit ff25308, and commit
+86d2ca5 changed one assertion, with a netlist identical byte for byte. The outline
 that it gives is fixed in flow/config.mk: 13,308.4 um2 of synthesized standard
 cells and 26,982.2 um2 of macros at 54% and 1.3:1 give a core of
 311.472 x 239.760 um and a die of 313.632 x 241.920 um (75,874 um2). Any later
@@ -31,60 +33,55 @@ change to the RTL needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 groups pass; slack (shift hold) and electrical (scan_clk slew) fail, both in signoff/pending | route-6, e90b3d9 |
-| Setup slack, worst of both modes and all corners | 0 or better | +111.1 ps (func, SS) | route-6, e90b3d9 |
-| Hold slack, func | 0 or better | +6.0 ps (FF) | route-6, e90b3d9 |
-| Hold slack, shift | 0 or better | -70.3 ps at FF, 54 endpoints (APB settings into core flops); pending | route-6, e90b3d9 |
-| Slew, capacitance, fanout | Liberty limits | scan_clk at the core clock mux 516 ps at SS (limit 320); pending | route-6, e90b3d9 |
-| Insertion delay, every core_clk sink at SS | at most 350 ps | 351.8 ps, 57 of 20,235 sinks over; pending | route-6, e90b3d9 (own check) |
-| Skew across the port registers | at most 80 ps | core_clk 33.0 ps at SS, 23.0 ps at FF; apb_clk 2.1 ps | route-6, e90b3d9 (own check) |
-| Skew schedule, SS arrival of each group | within 15 ps of intent, every offset within 120 ps | slot SRAMs -87 to -22 ps against -40 ps, one register-file pin -19 ps against 0; within 120 ps everywhere; pending | route-6, e90b3d9 (own check, doc/skew_schedule.rst) |
-| Hold-buffer area | under 10% of standard-cell area | 4.79% (9,560 buffers) | route-6, e90b3d9 (own check) |
-| SLVT share | at most 35% of cells | 9.99% | route-6, e90b3d9 (own check) |
-| Utilization and aspect at the floorplan | 54%, 1.3:1 | 53.95%, 311.472 x 239.760 um (1.299) | route-6, e90b3d9 |
-| Static IR drop, each rail | at most 3% | 2.39% (16.7 mV), fed at 145 M9 points a rail | route-6, e90b3d9 |
-| Workload power at TT | none stated | 162 mW, most of it the macros' stated and Liberty power | route-6, e90b3d9 |
-| Routing, DRC, LVS | no violation | 0 router violations, 0 DRC violations judged, LVS passes | route-6, e90b3d9 |
-| Routed netlist equal to the RTL | equivalent | equivalent, scan_en at 0, scan outputs taken off | route-6, e90b3d9 |
-| Scan | 16 balanced chains, shift through each | 16 chains of 1,283 or 1,284 flops, 4,127 bits shifted and compared | route-6, e90b3d9 (own checks) |
-| Four-state simulation | no control output unknown after reset | none unknown | route-6, e90b3d9 (own check) |
-| Synthesized cells | about 50,000 (estimate); sign-off bar 150,000 | 107,701; 132,975 placed cells after scan, tree and repair | route-6, e90b3d9 |
-| Standard-cell area | estimate 8,000 um2 | 13,308 um2 synthesized, 16,984 um2 routed | route-6, e90b3d9 |
-| Line and branch coverage | at least 90% each | 100%, 100% | route-6, e90b3d9 |
-| Mutants caught by the bench | 26 of 30 all, 14 of 20 control | 28 of 30, 17 of 20 | route-6, e90b3d9 |
-| Updates accepted per cycle (bench workload) | at least 1.0 | 1.0 | route-6, e90b3d9 |
-| Cycles per drained record, half-rate updates | at most 4 | 1.826 | route-6, e90b3d9 |
-| Live latency, port to port | at most 6 cycles | 6 | route-6, e90b3d9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups pass, 6 not applicable | route-8, 6564f47 |
+| Own checks of `make signoff` | all pass | routed equivalence, scan chains, scan shift, clock targets, cell shares, four-state: all pass | route-8, 6564f47 |
+| Setup slack, worst of both modes and all corners | 0 or better | +77.8 ps (func, SS) | route-8, 6564f47 |
+| Hold slack, both modes | 0 or better | +9.9 ps (FF, func and shift) | route-8, 6564f47 |
+| Slew, capacitance, fanout | Liberty limits | no pin over; worst slew 280 ps at the core clock mux (limit 320) | route-8, 6564f47 |
+| Insertion delay, every core_clk sink at SS | at most 350 ps | 344.8 ps, no sink over | route-8, 6564f47 (own check) |
+| Skew across the port registers | at most 80 ps | core_clk 20.8 ps at SS, 19.8 ps at FF; apb_clk 1.6 ps | route-8, 6564f47 (own check) |
+| Skew schedule, SS arrival of each group | within 15 ps of intent, every offset within 120 ps | slot SRAMs -43.9 to -35.2 ps against -40; elastic buffer and dirty FIFO within 3 ps of 0; shift balance +1.2 ps | route-8, 6564f47 (own check, doc/skew_schedule.rst) |
+| Hold-buffer area | under 10% of standard-cell area | 6.50% | route-8, 6564f47 (own check) |
+| SLVT share | at most 35% of cells | 10.54% | route-8, 6564f47 (own check) |
+| Die area | at most 75,874 um2 | 75,874 um2 (313.632 x 241.920 um) | route-8, 6564f47 |
+| Utilization and aspect at the floorplan | 54%, 1.3:1 | 53.95%, 1.299 | route-8, 6564f47 |
+| Static IR drop, each rail | at most 3% | VDD 2.39% (16.7 mV), VSS 2.17%, fed at 145 M9 points a rail | route-8, 6564f47 |
+| Workload power at TT | none stated | 162.6 mW, most of it the macros' stated and Liberty power | route-8, 6564f47 |
+| Routing, DRC, LVS | no violation | 0 router violations, 0 DRC violations judged, LVS passes | route-8, 6564f47 |
+| Routed netlist equal to the RTL | equivalent | equivalent, every unknown of the reference kept free, scan_en at 0 | route-8, 6564f47 |
+| Scan | 16 balanced chains, shift through each | 16 chains of 1,283 or 1,284 flops, 4,127 bits shifted and compared | route-8, 6564f47 (own checks) |
+| Four-state simulation | no control output unknown after reset | none unknown | route-8, 6564f47 (own check) |
+| Synthesized cells | about 50,000 (estimate); sign-off bar 150,000 | 107,701 | route-8, 6564f47 |
+| Standard-cell area | estimate 8,000 um2 | 13,308 um2 synthesized, 17,271 um2 routed | route-8, 6564f47 |
+| Line and branch coverage | at least 90% each | 100% (692 lines), 100% (322 branches) | route-8, 6564f47 |
+| Mutants caught by the bench | 26 of 30 all, 14 of 20 control | 28 of 30, 18 of 20 | route-8, 6564f47 |
+| Updates accepted per cycle (bench workload) | at least 1.0 | 1.0 | route-8, 6564f47 |
+| Cycles per drained record, half-rate updates | at most 4 | 1.826 | route-8, 6564f47 |
+| Live latency, port to port | at most 6 cycles | 6 | route-8, 6564f47 |
 | Updates accepted per cycle, one million cycles, uniform keys | 1.0 | 1.000000 | throughput harness, 9fd5668 |
 
 The figures come from the runs named in runs/, and the commit is the one whose
-files made the run.
+files made the run. runs/signoff.csv holds the recorded figures of route-8.
 
 ## Open items
 
-- Shift-mode hold misses on 53 to 54 paths and the scan_clk slew misses at the
-  clock muxes (runs/route_6.rst). Both come from the scan clock's wire from
-  its pin to the two clock muxes, which is kept unbuffered after the shift
-  balance; a buffered distribution built before the balance is the next fix.
-- The insertion delay misses by 1.8 ps at 57 flops, and the slot SRAM clock
-  pins miss the 15 ps window of their -40 ps intent, because the memory clock
-  pins are hung by placement estimates that routing moves by up to 50 ps.
+- `signoff run --release` was started on the route-8 layout beside the
+  recorded run and was killed by the machine after 8 minutes, with no
+  verdict; it has not been run again.
+- Mutant 90 (one bank's clock gate held open) survives: when each gate is
+  open is specified, but the bench may only watch the ports, where the
+  mutant changes nothing (runs/mutants.rst). Mutants 8, 23 and 106 change no
+  output either.
+- The other RTL rules guarded by a reset at 0 (in dispatch, splice, slot
+  bank, dirty FIFO, elastic and merge buffers) still fire from a random
+  register start before the first reset; only dirty_agrees waits for a reset.
+- The insertion delay meets its limit by 5 ps; the plan aimed at 335 ps,
+  and eleven attempts on the tree did not reach it (runs/insertion.rst).
 - Own checks that need the routed design (scan-shift-bad, clock-check-bad)
   run outside CI, since CI takes the flow only through placement.
 - The cell count (107,701 synthesized) is about twice the plan's estimate,
-  because every bank keeps four in-flight entries of 256 bits; four banks,
-  nearer 50,000 cells, miss the one-update-per-cycle acceptance
+  because every bank keeps four in-flight entries of 256 bits
   (runs/bank_count.rst).
-- Two drawn mutants survive, and neither changes an output at the ports
-  (runs/mutants.rst).
-- The RTL assertion on the dirty count fails from a random register start
-  before the first reset; sign-off's RTL runs start from zero and its
-  netlist runs carry no assertions, so no check sees it, but the assertion
-  should be off until a reset has completed. The RTL is frozen, so this waits
-  for a reason to change it.
-- Equivalence is proved with RTL unknowns taken as don't-care, because the
-  reference reader reports an unknown constant in cfm_top that has not been
-  traced to its source.
 - ASAP7 has no metal fill rules in the flow's platform, so the layout has
   filler cells but no metal fill; the DRC deck judged 160 of the die's 800
   windows, as the sign-off command draws them.
@@ -104,7 +101,7 @@ Verilator, Yosys and rumur).
 | `make synth`, `make floorplan`, `make place` | synthesis and the flow through placement into build/ |
 | `make cts`, `make route`, `make final` | the clock tree, routing with fillers, and the final database, netlist, parasitics and merged GDS |
 | `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks (routed equivalence, scan chains, scan shift, clock targets, cell shares, four-state simulation); fails if any of them fails |
-| `make handoff` | the hand-off views: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and the SDC of both modes |
+| `make handoff` | the hand-off from the closing sign-off run: GDS, LEF, netlists with and without physical cells, SPEF, timing models and stand-alone SDCs for each mode and corner, reports and a manifest (doc/handoff.rst); `make handoff-bad` shows its checks fail on bad inputs, and `make integration-figures` writes doc/integration_figures.rst |
 | `make equivalence`, `make equivalence-routed` | the placed or routed netlist against the RTL |
 | `make clock-check`, `make skew-schedule` | insertion delay, port-register skew, skew schedule and clock-path slew on the routed design, and doc/skew_schedule.rst from the same tables |
 | `make cell-check` | hold-buffer area, SLVT share and the floorplan's utilization and aspect |
