@@ -190,9 +190,10 @@ $(FLOW_STAMPS)/equivalence_routed.pass: $(FLOW_STAMPS)/equivalence_routed.sha
 power-sources: $(FINAL_GDS)
 	python3 $(CFM_ROOT)/scripts/power_sources.py --def $(FINAL_DEF) -o $(CFM_ROOT)/signoff/cfm_top.power.toml
 
-# a picture of the routed design, for review
+# a picture of the routed design, for review: cells, macros and the clock
+# tree's wires
 picture-routed: $(FLOW_DIR)/routed.png
 
-$(FLOW_DIR)/routed.png: $(FINAL_GDS)
+$(FLOW_DIR)/routed.png: $(FINAL_GDS) $(CFM_ROOT)/flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) CFM_DEF=$(FINAL_DEF) CFM_IMAGE=$@ CFM_IMAGE_RESOLUTION=0.25 \
-	  openroad -exit $(CFM_ROOT)/flow/picture.tcl
+	  CFM_CLOCK_NETS=1 openroad -exit $(CFM_ROOT)/flow/picture.tcl

@@ -10,7 +10,14 @@ level, `cfm_top`, on ASAP7 at 1.0625 GHz (941 ps), with eight slot banks in 16
 SRAM macros, an elastic buffer in four register files and a dirty FIFO in one
 2048 x 39 SRAM.
 
-![cfm_top after routing](doc/images/cfm_top_routed.png)
+<img src="doc/images/cfm_top_routed.png" alt="cfm_top after routing" width="640">
+
+The routed layout of run route-8 (commit 6564f47), 313.6 x 241.9 um: standard
+cells in grey, the 21 SRAM macros in green (16 slot banks above and below the
+core logic, four elastic-buffer register files on the west edge, the dirty
+FIFO on the east side), and the wires of the clock nets, coloured by layer
+from M2 to M7; other nets and the power grid are hidden. `make
+picture-routed` drew it with flow/picture.tcl.
 
 The block is signed off: one complete `make signoff` from a clean clone of
 commit 6564f47 (run route-8) gave SIGNOFF PASS, and every one of the
