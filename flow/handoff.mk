@@ -321,7 +321,10 @@ handoff-bad: handoff
 	  'own_checks.txt')
 	$(call handoff_must_fail,$(MAKE) --no-print-directory $(HANDOFF_BAD)/out/$(TOP).spef \
 	  SIGNOFF_DIR=$(HANDOFF_BAD)/signoff HANDOFF_DIR=$(HANDOFF_BAD)/out,spef_corners,'differ from those of SS')
-	@sed 's/SHA-256 [0-9a-f]*/SHA-256 0123456789abcdef/g' $(HANDOFF_SCHEDULE) > $(HANDOFF_BAD)/skew_schedule.rst
+	@digest=$$(sha256sum $(HANDOFF_FROM).def | cut -c1-16); \
+	  sed "s/$$digest/0123456789abcdef/g" $(HANDOFF_SCHEDULE) > $(HANDOFF_BAD)/skew_schedule.rst; \
+	  if grep -q "$$digest" $(HANDOFF_BAD)/skew_schedule.rst; then \
+	    echo "handoff-bad: the schedule still names $$digest" >&2; exit 1; fi
 	$(call handoff_must_fail,$(MAKE) --no-print-directory $(HANDOFF_BAD)/out/skew_schedule.rst \
 	  HANDOFF_SCHEDULE=$(HANDOFF_BAD)/skew_schedule.rst HANDOFF_DIR=$(HANDOFF_BAD)/out,schedule,'from another layout')
 	@echo "handoff-bad: every check of the hand-off rejected its bad input, as it must"
