@@ -112,6 +112,77 @@ sign-off run read. ``HANDOFF_OTHER_CONSTRAINTS=1`` turns that second failure int
 a note in the manifest, for a development hand-off from an older run. A final
 hand-off is built without it and from a checkout with no changed file.
 
+Release 1.0
+-----------
+
+Release 1.0 is the hand-off that ``make handoff`` built on a clean clone of
+commit 6564f47, after ``make signoff SIGNOFF_RECORD=--record`` on the same
+clone (run route-8, SIGNOFF PASS with every own check passing) and ``make
+skew-schedule``. ``signoff run --release`` on the same layout gave SIGNOFF
+PASS (runs/route_8.rst). Its manifest begins::
+
+  commit           6564f47b8553b13e0fd5b829eaba3f04700a91d5
+  sign-off run     <clone>/build/signoff (verdict PASS, release False)
+  layout           <clone>/build/flow/.../6_final.def and .gds, the files that run read
+
+  files of the checkout that are new or differ from the commit:
+    changed  doc/skew_schedule.rst
+    changed  runs/signoff.csv
+
+The sign-off run that the manifest names is the recorded one, not the
+release run, so it reads ``release False``. The two changed files are
+outputs of the runs before the hand-off: the recorded run wrote
+runs/signoff.csv, and ``make skew-schedule`` wrote the schedule from the
+route-8 layout, which the hand-off must copy since it refuses a schedule of
+another DEF. Both were committed unchanged in 892d7e2. So the release was
+not built from a checkout with no changed file, as the section above asks of
+a final hand-off; the constraints, scripts and RTL were those of 6564f47.
+
+========================= ================== ==================================
+File                      SHA-256 (first 16) Note
+========================= ================== ==================================
+``cfm_top.gds``           7f78267fc60ce6c1   208,116,922 bytes
+``cfm_top.lef``           81202dba582013b9
+``cfm_top.v``             dc658864e9d19a63
+``cfm_top.physical.v``    e11640511b1dd689
+``cfm_top.spef``          2bd0fbe334a81574   one file for SS, TT and FF
+``cfm_top_func_SS.lib``   6577b4009b64c720
+``cfm_top_func_TT.lib``   e2f8a51cb31ca471
+``cfm_top_func_FF.lib``   9554f170042672fe
+``cfm_top_shift_SS.lib``  5e6f0c694a9b92a6
+``cfm_top_shift_TT.lib``  ab2cb01d96d865af
+``cfm_top_shift_FF.lib``  632a87a0c77201c8
+``cfm_top_func_SS.sdc``   d9bf740edc603384
+``cfm_top_func_TT.sdc``   5c5ae422c784d3d0
+``cfm_top_func_FF.sdc``   ba5f417b4202a1c6
+``cfm_top_shift_SS.sdc``  726d277b5ffe5d7a
+``cfm_top_shift_TT.sdc``  6eb26f2ad8695029
+``cfm_top_shift_FF.sdc``  7f75d4665cf70c87
+========================= ================== ==================================
+
+Each of the six delivered constraint files was read in a fresh timing
+session with only the delivered netlist, the delivered SPEF and its corner's
+cell libraries, and timed within 1 ps of the committed constraints (func SS:
+worst setup 80.3 ps, worst hold 30.7 ps, 1,284 port checks, largest
+difference 0.0009 ps). That session's worst setup differs from the sign-off
+run's 77.8 ps because the two extract and time the layout each in their own
+way. The models were written one corner a session: the largest rising-edge
+cell_rise of the func models is 549.7 ps at SS, 446.8 at TT and 391.4 at FF.
+``make handoff-bad`` was then run on the release hand-off. With the make
+rules of 6564f47, every case but one was rejected as it must be; the
+skew-schedule case passed, because its bad input still named the DEF: the
+rule replaced the digest only after ``SHA-256`` and a space, and the
+generated schedule wraps the line between the two. The rule now replaces the
+digest wherever it stands and stops if the bad copy still names it, and with
+it every one of the 19 cases was rejected, the schedule case with ``the
+schedule names no DEF with SHA-256 e44c9bd5fcfd67cd``. Running the check
+rewrote the manifest, which was then written again from the checkout above,
+with the same two changed files.
+
+The views are not in the repository. They stay in the clone's build folder;
+``make signoff`` and ``make handoff`` on a clone of 6564f47 build them
+again.
+
 Parasitics
 ----------
 

@@ -8,7 +8,8 @@ constraints come from ``make handoff``, which the Hand-off views document
 describes. The tables in this document are generated from the final layout and
 its sign-off run by ``make integration-figures`` (``scripts/handoff_figures.py``
 writes ``doc/integration_figures.rst``), and are written again whenever the
-layout changes.
+layout changes. The figures below are those of release 1.0: the layout of
+run route-8, made from commit 6564f47, and its sign-off run.
 
 .. include:: integration_figures.rst
    :start-after: .. part status

@@ -24,6 +24,10 @@ route-7      2b4ab96 sign-off       +115.6    0       +10.4     0        0     1
 route-8      6564f47 sign-off       +77.8     0       +9.9      0        0     17,271                route_8.rst
 ============ ======= ============== ========= ======= ========= ======== ===== ===================== =================
 
+``signoff run --release`` on the route-8 layout, alone and after the
+recorded run, gave SIGNOFF PASS with the goals and the record of route-8
+(route_8.rst, section Release run).
+
 (1) from a single global route of the placed design, outside the flow's own
 stages, maximum 3 tracks on one edge, mostly M4 near the north edge.
 

@@ -37,8 +37,23 @@ static drop, VDD                             2.39%          2.39%
 ============================================ ============== ==============
 
 The worst setup path runs from the m_axis_tready port into the splice
-output register (u_splice.out_data[118]), at +77.8 ps; its cause was not
-traced in this run. After it, ``make
+output register (u_splice.out_data[118]), at +77.8 ps. Read from the
+sign-off run's func SS setup report of this run:
+
+- The port's budget is 470 ps against the reference register
+  u_dispatch.u_merge_buffer.dirty[359], whose clock arrives at 329.4 ps, so
+  the data enters at 799.4 ps: the top level has half of the period.
+- Inside the block the path takes 298.5 ps: the port's wire (2.2 ps), two
+  buffers of hold repair (30.4 and 27.3 ps), an inverter and an AND2
+  (25.5 ps), a fan-out tree of six inverters and one HB1xp67 (183.8 ps)
+  that carries the enable to the splice output register's 256 data bits,
+  and an AO32 (29.3 ps) into the flop.
+- The capturing flop's clock arrives at 284.7 ps, 44.7 ps before the
+  reference register's, which the budget does not allow for.
+
+The path is met; nothing was changed for it. A later run that needs the
+margin could give the tready fan-out a register stage or place the splice
+output register nearer the reference arrival. After it, ``make
 skew-schedule``, ``make handoff``, ``make integration-figures`` and ``make
 picture-routed`` ran on the same clone and wrote doc/skew_schedule.rst,
 doc/integration_figures.rst and the layout picture.
@@ -46,4 +61,30 @@ doc/integration_figures.rst and the layout picture.
 ``signoff run signoff/cfm_top.toml --release`` was started beside the
 recorded run, on the same layout, and was killed by the machine after 8
 minutes with no verdict; with two sign-off runs and their tools in memory
-together, it was the one that ended. It was not run again.
+together, it was the one that ended.
+
+Release run
+-----------
+
+The release run was then started again, alone, on the same clone and
+layout, with 8 jobs, and ended in 30 minutes:
+
+::
+
+  signoff run signoff/cfm_top.toml --release -j 8 -D routed=<the clone's flow results> \
+    -D synthesized=<the clone's synthesis folder> --out build/signoff_release/cfm_top
+
+  PASS  goals        4 of 4 items passed
+  PASS  record       21 of 21 items passed
+  PASS  mutants      2 of 2 items passed (all 28 of 30, control 18 of 20)
+  SIGNOFF PASS cfm_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report.json carries ``"release": true``. Against the recorded run it
+also judged the record group, which compares the figures with those that
+route-8 wrote to runs/signoff.csv: all 19 figures lay within their
+tolerances, and all but the core area (74,679 against 74,678 um2 recorded)
+were equal, among them setup +77.8 ps, hold +9.9 ps, power 162.6 mW and
+cell area 17,271 um2. The clone's
+checkout then differed from 6564f47 only in the files that route-8 and the
+generators after it had written (runs/signoff.csv, doc/skew_schedule.rst
+and doc/integration_figures.rst), which 892d7e2 committed.

@@ -21,8 +21,11 @@ picture-routed` drew it with flow/picture.tcl.
 
 The block is signed off: one complete `make signoff` from a clean clone of
 commit 6564f47 (run route-8) gave SIGNOFF PASS, and every one of the
-project's own checks passed. Release 1.0 of the hand-off is that layout,
-built by `make handoff` from the same run. The SRAMs have typical views only,
+project's own checks passed. `signoff run --release` on the same layout
+then gave SIGNOFF PASS as well (29 groups pass, with the goals and the
+record of route-8; runs/route_8.rst). Release 1.0 of the hand-off is that
+layout, built by `make handoff` from the same run on a clone of commit
+6564f47 (doc/handoff.rst, section Release 1.0). The SRAMs have typical views only,
 so every timing, power and drop figure that involves them is an estimate.
 The block is one flat level, so sign-off's timing is the flat timing of the
 block.
@@ -41,6 +44,7 @@ change to the RTL needs a reason from a report, a review or a failing test.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups pass, 6 not applicable | route-8, 6564f47 |
+| Release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 29 groups pass (goals and record too), 5 not applicable | route-8 release run, 6564f47 |
 | Own checks of `make signoff` | all pass | routed equivalence, scan chains, scan shift, clock targets, cell shares, four-state: all pass | route-8, 6564f47 |
 | Setup slack, worst of both modes and all corners | 0 or better | +77.8 ps (func, SS) | route-8, 6564f47 |
 | Hold slack, both modes | 0 or better | +9.9 ps (FF, func and shift) | route-8, 6564f47 |
@@ -72,9 +76,6 @@ files made the run. runs/signoff.csv holds the recorded figures of route-8.
 
 ## Open items
 
-- `signoff run --release` was started on the route-8 layout beside the
-  recorded run and was killed by the machine after 8 minutes, with no
-  verdict; it has not been run again.
 - Mutant 90 (one bank's clock gate held open) survives: when each gate is
   open is specified, but the bench may only watch the ports, where the
   mutant changes nothing (runs/mutants.rst). Mutants 8, 23 and 106 change no
@@ -82,6 +83,10 @@ files made the run. runs/signoff.csv holds the recorded figures of route-8.
 - The other RTL rules guarded by a reset at 0 (in dispatch, splice, slot
   bank, dirty FIFO, elastic and merge buffers) still fire from a random
   register start before the first reset; only dirty_agrees waits for a reset.
+- The worst setup path (+77.8 ps) is m_axis_tready into the splice output
+  register: the port's budget leaves the block 470 ps, and the tready
+  enable fans out to 256 flops through seven levels and two hold buffers
+  (runs/route_8.rst). It is met, and nothing was changed for it.
 - The insertion delay meets its limit by 5 ps; the plan aimed at 335 ps,
   and eleven attempts on the tree did not reach it (runs/insertion.rst).
 - Own checks that need the routed design (scan-shift-bad, clock-check-bad)
