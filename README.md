@@ -17,7 +17,8 @@ cells in grey, the 21 SRAM macros in green (16 slot banks above and below the
 core logic, four elastic-buffer register files on the west edge, the dirty
 FIFO on the east side), and the wires of the clock nets, coloured by layer
 from M2 to M7; other nets and the power grid are hidden. `make
-picture-routed` drew it with flow/picture.tcl.
+picture-routed` drew it from that layout with flow/picture.tcl as of
+commit 4f11c20, which added the clock wires.
 
 The block is signed off: one complete `make signoff` from a clean clone of
 commit 6564f47 (run route-8) gave SIGNOFF PASS, and every one of the
