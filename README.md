@@ -90,8 +90,15 @@ files made the run. runs/signoff.csv holds the recorded figures of route-8.
   (runs/route_8.rst). It is met, and nothing was changed for it.
 - The insertion delay meets its limit by 5 ps; the plan aimed at 335 ps,
   and eleven attempts on the tree did not reach it (runs/insertion.rst).
-- Own checks that need the routed design (scan-shift-bad, clock-check-bad)
-  run outside CI, since CI takes the flow only through placement.
+- Own checks that need the routed design (scan-shift-bad, clock-check-bad,
+  handoff-bad) run outside CI, since CI takes the flow only through
+  placement. handoff-bad last ran on the release hand-off, where its
+  schedule case first passed on a bad input that was not bad; with the
+  rule fixed (2ced904) all 19 cases were rejected (doc/handoff.rst,
+  section Release 1.0).
+- One SPEF serves SS, TT and FF, since the kit's extraction rules hold a
+  single RC corner; there is no max or min RC file (doc/handoff.rst,
+  section Parasitics).
 - The cell count (107,701 synthesized) is about twice the plan's estimate,
   because every bank keeps four in-flight entries of 256 bits
   (runs/bank_count.rst).
