@@ -44,10 +44,11 @@ VIEWS_TOOL = $(ROUTER_EXE) -exit -no_init -threads 1
 # $(call router_sdc_check,log file) fails where the SDC named nothing
 router_sdc_check = $(TOOLS_DIR)/sdc_check.sh '$(1)'
 
-# $(call equivalence_run,top,rtl files,netlist,synthesis stages,work folder,outputs taken off both sides)
+# $(call equivalence_run,top,rtl files,netlist,synthesis stages,work folder,outputs taken off both sides[,points file])
+# with a points file, registers are paired by name and the points that differ are listed
 EQUIVALENCE_TOOL_FILES = $(TOOLS_DIR)/eqcheck.sh $(TOOLS_DIR)/cfm.mk
 equivalence_run = EQ_TOP='$(1)' EQ_RTL='$(2)' EQ_NETLIST='$(3)' EQ_HINTS='$(4)' EQ_LIBS='$(SYNTH_LIBS)' \
-  EQ_REMOVE_PORTS='$(6)' EQ_THREADS=$(TOOL_THREADS) $(TOOLS_DIR)/eqcheck.sh '$(5)'
+  EQ_REMOVE_PORTS='$(6)' EQ_POINTS='$(7)' EQ_THREADS=$(TOOL_THREADS) $(TOOLS_DIR)/eqcheck.sh '$(5)'
 
 # $(call four_state_run,output folder,design files,bench files,tests) runs
 # testbench runs in the simulator's four states

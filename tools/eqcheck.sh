@@ -46,6 +46,15 @@ grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" || true
 
 quoted=""
 for lib in $EQ_LIBS; do quoted="$quoted${quoted:+, }'$lib'"; done
+# EQ_POINTS names a file for the compare points that differ, so that an
+# ECO's netlist can be compared with the release that it changes: registers
+# are paired by name and every point is swept, which proves the rest equal
+if [ -n "${EQ_POINTS:-}" ]; then
+  search="registers: paired
+search: points"
+else
+  search="hints: ['in/stages']"
+fi
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -59,7 +68,7 @@ coarse_cells: true
 clock: ['core_clk', 'apb_clk', 'scan_clk']
 control_rule: off
 constants: {scan_en: 0}
-hints: ['in/stages']
+$search
 threads: $EQ_THREADS
 budget_wall_s: 3600
 report_json: 'report.json'
@@ -70,6 +79,32 @@ cd "$work"
 status=0
 eqcheck --config job.yaml > run.txt 2>&1 || status=$?
 tail -5 run.txt
+if [ -n "${EQ_POINTS:-}" ]; then
+  python3 - report.json "$EQ_POINTS" <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1]))
+points = []
+if report["verdict"] != "EQUIVALENT":
+    reasons = report.get("reasons", [])
+    if len(reasons) != 1 or reasons[0].get("code") != "points-left" or not report["why"].endswith(" 0 are not decided"):
+        sys.exit(f"point sweep: not every point was decided: {report['why']}")
+    for entry in reasons[0]["objects"]:
+        kind, _, point = entry.partition(" ")
+        if kind != "differs":
+            sys.exit(f"point sweep: {entry}")
+        points.append(point)
+    if len(points) != reasons[0]["objects_count"]:
+        sys.exit(f"point sweep: {reasons[0]['objects_count']} points differ, {len(points)} named")
+with open(sys.argv[2], "w") as out:
+    for point in points:
+        name, colon, pin = point.rpartition(":")
+        if colon and pin != "data":
+            sys.exit(f"point sweep: unknown kind of point {point}")
+        out.write(f"register {name}\n" if colon else f"output {point}\n")
+print(f"point sweep: {len(points)} points differ, the rest are equal")
+PY
+  exit $?
+fi
 if [ $status -ne 0 ]; then
   echo "equivalence check: exit $status (0 is equal, 1 not equal, 2 no answer), see $work/eqcheck.log" >&2
   exit 1
