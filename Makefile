@@ -12,6 +12,7 @@ include flow/scan_checks.mk
 -include flow/handoff.mk
 -include flow/checks.mk
 -include model/model.mk
+-include flow/eco1.mk
 
 .PHONY: all ci function early-check signoff clean
 

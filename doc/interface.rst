@@ -193,6 +193,23 @@ without fences, unless the elastic buffer is still at its threshold: the
 update at the buffer output is then conflated and the episode goes on to
 DRAIN, because LIVE would return to CONFLATE at once.
 
+With the egress ready, an ordinary CLOSE holds the ingress for CLOSE_THRESHOLD
+plus 8 cycles, and DRAIN, which keeps accepting updates, drains the rest of
+the dirty set. The length is counted at the ports from the core_clk edge that
+takes the first update held by CLOSE (the first live update after the closing
+fence) to the edge that takes the closing fence, with updates offered in every
+second cycle so that the elastic buffer is empty when CLOSE begins. Release
+1.1 lowers the reset value of CLOSE_THRESHOLD from 32 to 8, which shortens an
+ordinary CLOSE at the reset settings from 40 to 16 cycles. The testbench's
++test=registers run on the release 1.1 sources measures these lengths:
+
+=============== ============
+CLOSE_THRESHOLD CLOSE length
+=============== ============
+8 (reset)       16 cycles
+32              40 cycles
+=============== ============
+
 Three cases at the edges of the table are settled as follows. In the cycle in
 which CONFLATE moves to LIVE, the update at the buffer output is not dispatched
 to a bank, so that the episode stays empty, and it leaves live one cycle later
@@ -207,8 +224,7 @@ drained hold the dirty count above CLOSE_THRESHOLD for ever. Once the limit is
 reached, CLOSE drains every dirty instrument with the ingress held. With the
 egress ready, CLOSE then lasts at most 2048 records plus about 20 cycles, and
 the ingress stalls for that time less the 128 beats that the elastic buffer
-absorbs. At the reset value of CLOSE_THRESHOLD (32) an ordinary CLOSE lasts
-about 40 cycles with the egress ready.
+absorbs.
 
 Fences
 ~~~~~~
@@ -317,13 +333,15 @@ states. Reserved bits read 0 and writes to them are ignored.
 ======= =============== ==== ========== ======================================
 Address Name            Type Reset      Description
 ======= =============== ==== ========== ======================================
-0x000   ID              RO   0x43464D01 block identifier
+0x000   ID              RO   0x43464D02 block identifier (0x43464D01 in
+                                        release 1.0)
 0x004   HIGH            RW   0x00000400 high watermark of the fill level, [15:0]
 0x008   LOW             RW   0x00000100 low watermark of the fill level, [15:0]
 0x00C   BUF_THRESHOLD   RW   0x00000060 elastic buffer occupancy that forces
                                         conflation, [6:0]
-0x010   CLOSE_THRESHOLD RW   0x00000020 dirty count at which DRAIN moves to
-                                        CLOSE, [11:0]
+0x010   CLOSE_THRESHOLD RW   0x00000008 dirty count at which DRAIN moves to
+                                        CLOSE, [11:0] (reset value
+                                        0x00000020 in release 1.0)
 0x014   STATUS          RO   --         [1:0] state (0 LIVE, 1 CONFLATE,
                                         2 DRAIN, 3 CLOSE), [27:16] dirty count
 0x018   UPDATES         RO   0          updates accepted at the ingress
