@@ -173,3 +173,8 @@ project's own checks against the specification.
      - Mutants 90, 100 and 23 survived.
      - The DRAIN share of updates and drains is specified and tested (catches 100); when each bank's gate is open is specified, but the bench may not look inside the design, so 90 survives; 23 is shown by argument to change no output (runs/mutants.rst).
      - Sign-off mutants, mut4: 28 of 30 and 18 of 20.
+   * - R-9
+     - minor
+     - The rules of the dispatch, splice, slot banks and dirty FIFO fired from a random register start in the first three core_clk edges, before the first reset reached them.
+     - The rules of those modules and of the elastic and merge buffers are judged only after a reset has been seen and released; the netlist is unchanged.
+     - Random-start runs of the testbench in both simulators (run record Assertions after the first reset).

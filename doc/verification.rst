@@ -129,12 +129,13 @@ RTL rules and equivalence
 -------------------------
 
 Seven modules, the top among them, hold immediate assertions of their own
-invariants, which fail a run in either simulator. The rule of ``cfm_top`` (dirty_agrees: the dirty
-FIFO count equals the dispatch's dirty count) is judged from the first
-core_clk edge after the first core reset has ended. A flag of the assertion
-code, 0 from its declaration, records that reset, so a random start of the
-registers before it cannot fire the rule. Synthesis drops the rules and the
-flag.
+invariants, which fail a run in either simulator. Every rule, such as that
+of ``cfm_top`` (dirty_agrees: the dirty FIFO count equals the dispatch's
+dirty count), is judged from the first clock edge after its module's first
+reset has ended. A flag of the assertion code, 0 from its declaration,
+records that reset, so a random start of the registers before it cannot fire
+a rule. Synthesis drops the rules and the flags, and the synthesized netlist
+is the same byte for byte as before the flags were added.
 
 Equivalence checking proves the placed and the routed netlists against the
 RTL with every unknown of the RTL held free, so the netlist must agree for
@@ -155,7 +156,3 @@ Limits
   is not driven, because the run boundaries are found from sequence numbers.
 - scan shift is entered and left, but no chain is shifted through, because the
   chains are not stitched in the RTL.
-- The rules of the modules below the top are judged whenever their reset is
-  0, so they can fire from a random start before the first reset. Those of
-  ``cfm_dispatch``, ``cfm_splice``, ``cfm_slot_bank`` and ``cfm_dirty_fifo``
-  were seen to.

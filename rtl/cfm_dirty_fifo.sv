@@ -142,9 +142,16 @@ module cfm_dirty_fifo
     end
   end
 
-  // rules, off while the reset is unknown
+  // rules, from the end of the first reset on
+  // The flag starts at 0 by its declaration and not by a reset, so that a
+  // random start of the registers cannot fire a rule before any reset.
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst === 1'b0) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst === 1'b0) begin
       push_or_pop: assert (!(push_valid && pop));
       pop_needs_head: assert (!pop || head_valid);
       no_overflow: assert (!push_valid || count < COUNT_WIDTH'(FIFO_DEPTH));

@@ -410,11 +410,18 @@ module cfm_dispatch
 
   assign fence_valid = fence_stage_valid[FENCE_STAGES-1];
 
-  // rules, off while the reset is unknown
+  // rules, from the end of the first reset on
+  // The flag starts at 0 by its declaration and not by a reset, so that a
+  // random start of the registers cannot fire a rule before any reset.
+  logic reset_seen = 1'b0;
+
   assign operations = {live_go, update_go, drain_go, fence_go};
 
   always @(posedge clk) begin
-    if (rst === 1'b0) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst === 1'b0) begin
       one_op: assert ((operations & (operations - 4'd1)) == '0);
       push_or_pop: assert (!(push_valid && pop));
       issue_room: assert (!egress_issue || egress_room);

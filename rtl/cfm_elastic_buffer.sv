@@ -111,9 +111,16 @@ module cfm_elastic_buffer
     end
   end
 
-  // rules, off while the reset is unknown
+  // rules, from the end of the first reset on
+  // The flag starts at 0 by its declaration and not by a reset, so that a
+  // random start of the registers cannot fire a rule before any reset.
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst === 1'b0) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst === 1'b0) begin
       no_overflow: assert (!(wr_valid && !head_pop && occupancy == 8'(DEPTH)));
       pop_needs_head: assert (!head_pop || head_valid);
     end

@@ -166,10 +166,17 @@ module cfm_merge_buffer
     end
   end
 
-  // rules, off while the reset is unknown
+  // rules, from the end of the first reset on
+  // The flag starts at 0 by its declaration and not by a reset, so that a
+  // random start of the registers cannot fire a rule before any reset.
+  logic reset_seen = 1'b0;
+
   // the head compare is unknown until the first update, so only a known miss fails
   always @(posedge clk) begin
-    if (rst === 1'b0) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst === 1'b0) begin
       allocate_free: assert (!allocate || (command_entry != '0 && (command_entry & (command_entry - 1'b1)) == '0 && (present[update_bank] & command_entry) == '0));
       fold_present: assert (!fold || (update_hit != '0 && command_entry == update_hit));
       match_dirty: assert (update_match !== 1'b1 || update_dirty !== 1'b0);

@@ -386,9 +386,16 @@ module cfm_slot_bank
   assign drain_data = drain_hold_data;
   assign drain_offset = drain_hold_offset;
 
-  // rules, off while the reset is unknown
+  // rules, from the end of the first reset on
+  // The flag starts at 0 by its declaration and not by a reset, so that a
+  // random start of the registers cannot fire a rule before any reset.
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst === 1'b0) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst === 1'b0) begin
       one_state: assert (((need_read & reading) | (need_read & pending) | (need_read & written) | (reading & pending) | (reading & written) | (pending & written)) == '0);
       load_into_free: assert ((load & (need_read | reading | pending | written)) == '0);
       fold_into_busy: assert ((fold & ~(need_read | reading | pending | written)) == '0);
@@ -401,7 +408,7 @@ module cfm_slot_bank
   // A slot read at cycle r returns at r + 1 and is written back by r + 4, so
   // an urgent write never waits a third cycle.
   always @(posedge clk) begin
-    if (rst === 1'b0) begin
+    if (reset_seen && rst === 1'b0) begin
       read_to_write: assert ((pending & urgent & $past(pending & urgent) & $past(pending & urgent, 2) & ~grant_write) == '0);
     end
   end

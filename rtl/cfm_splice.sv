@@ -243,11 +243,18 @@ module cfm_splice
     end
   end
 
-  // rules, off while the reset is unknown
+  // rules, from the end of the first reset on
+  // The flag starts at 0 by its declaration and not by a reset, so that a
+  // random start of the registers cannot fire a rule before any reset.
+  logic reset_seen = 1'b0;
+
   assign sources = {live_valid, fence_valid, drain_valid};
 
   always @(posedge clk) begin
-    if (rst === 1'b0) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst === 1'b0) begin
       one_source: assert ((sources & (sources - 1'b1)) == '0);
       live_after_bus: assert (!(live_valid && stage_valid));
       queue_bound: assert (!(enqueue && queue_full));

@@ -81,9 +81,6 @@ files made the run. runs/signoff.csv holds the recorded figures of route-8.
   open is specified, but the bench may only watch the ports, where the
   mutant changes nothing (runs/mutants.rst). Mutants 8, 23 and 106 change no
   output either.
-- The other RTL rules guarded by a reset at 0 (in dispatch, splice, slot
-  bank, dirty FIFO, elastic and merge buffers) still fire from a random
-  register start before the first reset; only dirty_agrees waits for a reset.
 - The worst setup path (+77.8 ps) is m_axis_tready into the splice output
   register: the port's budget leaves the block 470 ps, and the tready
   enable fans out to 256 flops through seven levels and two hold buffers
