@@ -40,7 +40,7 @@ $(ECO1_SYNTH)/$(TOP).v: $(ECO1_STAMPS)/synth.sha
 # the registers and outputs whose logic differs, every other point proved equal
 ECO1_POINTS = $(ECO1_DIR)/points.txt
 
-$(ECO1_POINTS): $(ECO1_SYNTH)/$(TOP).v
+$(ECO1_POINTS): $(ECO1_SYNTH)/$(TOP).v $(SYNTH_DIR)/$(TOP).v
 	rm -f $@
 	cd $(CFM_ROOT) && $(call equivalence_run,$(TOP),$(SYNTH_DIR)/$(TOP).v,$(ECO1_SYNTH)/$(TOP).v,$(ECO1_SYNTH)/stages,$(ECO1_DIR)/compare,,$@.new)
 	mv $@.new $@
@@ -49,7 +49,7 @@ $(ECO1_POINTS): $(ECO1_SYNTH)/$(TOP).v
 # the cones of the points that differ, as data for the ECO stage
 ECO1_CONES = $(ECO1_DIR)/cones.tcl
 
-$(ECO1_CONES): $(ECO1_POINTS) $(CFM_ROOT)/scripts/eco_cones.py
+$(ECO1_CONES): $(ECO1_POINTS) $(ECO1_SYNTH)/$(TOP).v $(CFM_ROOT)/scripts/eco_cones.py
 	cd $(CFM_ROOT) && python3 scripts/eco_cones.py --netlist $(ECO1_SYNTH)/$(TOP).v --points $(ECO1_POINTS) \
 	  --lef $(filter-out %tech_1x_201209.lef,$(SYNTH_LEFS)) --prefix eco1 --tcl $@ --summary $(ECO1_DIR)/cones.json
 
@@ -58,7 +58,7 @@ $(ECO1_CONES): $(ECO1_POINTS) $(CFM_ROOT)/scripts/eco_cones.py
 ECO1_START ?= $(FLOW_RESULTS)
 ECO1_RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/eco1
 ECO1_LOGS = $(FLOW_WORK)/logs/asap7/$(TOP)/eco1
-ECO1_MAKE = CFM_ECO_CONES=$(ECO1_CONES) CFM_ECO_PREFIX=eco1 CFM_ECO_REPORT=$(ECO1_RESULTS)/6_0_eco.txt \
+ECO1_MAKE = CFM_ECO_CONES=$(ECO1_CONES) CFM_ECO_PROCS=$(CFM_ROOT)/flow/eco_procs.tcl CFM_ECO_PREFIX=eco1 \
   CFM_ECO_FILL_WINDOW=4 CFM_ECO_HOLD_MARGIN=10 $(FLOW_MAKE) FLOW_VARIANT=eco1
 
 .PHONY: eco1 eco1-final
@@ -67,7 +67,7 @@ eco1: $(ECO1_RESULTS)/6_1_fill.odb
 
 $(ECO1_STAMPS)/layout.sha: $(ECO1_CONES) $(ECO1_START)/6_final.odb FORCE
 	$(call content_stamp,$(ECO1_CONES) $(ECO1_START)/6_final.odb $(ECO1_START)/6_final.sdc $(ECO1_START)/6_final.spef \
-	  flow/eco_stage.tcl flow/config.mk tools/cfm.mk,$(ECO1_MAKE))
+	  flow/eco_stage.tcl flow/eco_shift.tcl flow/eco_procs.tcl $(SHIFT_SDC) flow/config.mk tools/cfm.mk,$(ECO1_MAKE))
 
 $(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_STAMPS)/layout.sha
 	rm -rf $(ECO1_RESULTS)
@@ -75,7 +75,10 @@ $(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_STAMPS)/layout.sha
 	cp $(ECO1_START)/6_final.odb $(ECO1_RESULTS)/6_0_start.odb
 	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_0_start.sdc
 	cp $(ECO1_START)/6_final.spef $(ECO1_RESULTS)/6_0_start.spef
+	cp $(CFM_ROOT)/$(SHIFT_SDC) $(ECO1_RESULTS)/6_0_shift.sdc
 	$(ECO1_MAKE) RUN_SCRIPT=$(CFM_ROOT)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(ECO1_RESULTS)/6_0_eco.odb
+	$(ECO1_MAKE) RUN_SCRIPT=$(CFM_ROOT)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_shift run
 	test -s $@
 	cp $(ECO1_RESULTS)/6_0_start.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 
@@ -119,3 +122,33 @@ eco1-cell-check: $(ECO1_RESULTS)/6_final.gds
 # four-state runs of the patched RTL and testbench
 eco1-four-state: $(ECO1_DIR)/design.json
 	$(call four_state_run,$(ECO1_DIR)/four_state,$(ECO1_FOUR_STATE_DESIGN),$(ECO1_FOUR_STATE_BENCH),$(FOUR_STATE_TESTS))
+
+# skew schedule of the ECO layout, committed beside release 1.0's
+ECO1_CLOCKS = $(ECO1_DIR)/clock_checks
+ECO1_CLOCK_VARS = CLOCK_DEF=$(ECO1_DEF) CLOCK_SPEF=$(ECO1_RESULTS)/6_final.spef CLOCK_CHECKS_DIR=$(ECO1_CLOCKS)
+ECO1_SCHEDULE = $(CFM_ROOT)/doc/skew_schedule_1_1.rst
+
+.PHONY: eco1-skew-schedule handoff-eco1
+
+eco1-skew-schedule: $(ECO1_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory clock-arrivals clock-paths $(ECO1_CLOCK_VARS)
+	$(CLOCK_SCHEDULE) --arrivals $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(ECO1_CLOCKS)/arrivals/$(mode)_$(corner).tsv)) \
+	  --paths $(foreach mode,$(CLOCK_MODES),$(foreach corner,SS FF,$(ECO1_CLOCKS)/paths/$(mode)_$(corner).tsv)) --out $(ECO1_SCHEDULE)
+
+# release 1.1 views from the ECO layout and its sign-off run, in a folder of
+# their own; make handoff builds them after release 1.0's
+ECO1_HANDOFF ?= 1
+ifeq ($(ECO1_HANDOFF),1)
+handoff: handoff-eco1
+endif
+
+handoff-eco1:
+	$(MAKE) --no-print-directory handoff ECO1_HANDOFF=0 HANDOFF_DIR=$(CFM_ROOT)/build/handoff_1_1 \
+	  HANDOFF_FROM=$(ECO1_RESULTS)/6_final SIGNOFF_DIR=$(SIGNOFF_DIR)/eco1 HANDOFF_ARRIVALS=$(ECO1_CLOCKS)/arrivals \
+	  HANDOFF_SCHEDULE=$(ECO1_SCHEDULE)
+
+# sign-off function groups of the patched copy, as CI runs them
+.PHONY: eco1-function
+eco1-function: $(ECO1_DIR)/design.json
+	cd $(CFM_ROOT) && signoff run signoff/cfm_top_eco1.toml -j $(THREADS) --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/eco1_function
