@@ -144,6 +144,25 @@ reference reader reports one in ``cfm_top``, which is a default of its own
 making for an if/else-if chain with exclusive arms, and that default never
 reaches a register.
 
+Release 1.1
+-----------
+
+The testbench of release 1.1 is release 1.0's with the patch of the ECO
+applied to a copy. Its reference model gives ID 0x43464D02 and a
+CLOSE_THRESHOLD reset value of 8, and the ``registers`` run measures the
+length of an ordinary CLOSE right after the reset, before any write, and
+again with CLOSE_THRESHOLD at 32. The run fails unless each length equals the
+model's CLOSE_THRESHOLD plus 8 cycles and the length at the reset value is
+the shorter. It gives 16 and 40 cycles, and the first is the sign-off figure
+``bench_close_cycles``. On a copy that kept the reset value 32, the run failed
+with both measurement errors, as it must. The twelve runs, the coverage and
+the mutants are those of release 1.0 on the copy (27 of 30 and 18 of 20
+mutants caught, every line and branch covered).
+
+The ECO netlist is compared register by register with release 1.0's, and
+the layout's netlist is proved equal to the patched RTL. The project's own
+checks run on both layouts.
+
 Limits
 ------
 

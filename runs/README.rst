@@ -22,6 +22,8 @@ route-5      4879987 power, drop    --        --      --        0        --    -
 route-6      e90b3d9 sign-off       +111.1    0       -70.3     0        0     16,984                route_6.rst
 route-7      2b4ab96 sign-off       +115.6    0       +10.4     0        0     17,234                route_7.rst
 route-8      6564f47 sign-off       +77.8     0       +9.9      0        0     17,271                route_8.rst
+eco1-1       4f8d344 sign-off (5)   +77.7     0       -11.0     0        0     17,280                eco1.rst
+eco1-2       a78adeb sign-off (6)   +77.8     0       +9.9      --       --    --                    eco1.rst
 ============ ======= ============== ========= ======= ========= ======== ===== ===================== =================
 
 ``signoff run --release`` on the route-8 layout, alone and after the
@@ -37,3 +39,9 @@ route_1.rst.
 (3) four layouts judged by the project's own clock check only.
 
 (4) stopped after 42 minutes, once its findings were known.
+
+(5) release 1.1 ECO on the route-8 database, signed off without the
+function groups, whose bench patch was not yet complete.
+
+(6) release 1.1 ECO, with the shift-mode hold pass; only the groups lock,
+design, bench, gatesim, slack, frozen and goals were run on it.

@@ -63,7 +63,7 @@ change to the RTL needs a reason from a report, a review or a failing test.
 | Routed netlist equal to the RTL | equivalent | equivalent, every unknown of the reference kept free, scan_en at 0 | route-8, 6564f47 |
 | Scan | 16 balanced chains, shift through each | 16 chains of 1,283 or 1,284 flops, 4,127 bits shifted and compared | route-8, 6564f47 (own checks) |
 | Four-state simulation | no control output unknown after reset | none unknown | route-8, 6564f47 (own check) |
-| Synthesized cells | about 50,000 (estimate); sign-off bar 150,000 | 107,701 | route-8, 6564f47 |
+| Synthesized cells | about 50,000 (estimate); sign-off bar 150,000 | 107,680 counted by sign-off, 106,864 of them logic cells (buffers and ties aside) | route-8, 6564f47 |
 | Standard-cell area | estimate 8,000 um2 | 13,308 um2 synthesized, 17,271 um2 routed | route-8, 6564f47 |
 | Line and branch coverage | at least 90% each | 100% (692 lines), 100% (322 branches) | route-8, 6564f47 |
 | Mutants caught by the bench | 26 of 30 all, 14 of 20 control | 28 of 30, 18 of 20 | route-8, 6564f47 |
@@ -74,6 +74,39 @@ change to the RTL needs a reason from a report, a review or a failing test.
 
 The figures come from the runs named in runs/, and the commit is the one whose
 files made the run. runs/signoff.csv holds the recorded figures of route-8.
+
+## Release 1.1
+
+Release 1.1 is a functional ECO on the routed release 1.0 layout.
+CLOSE_THRESHOLD resets to 0x00000008 in place of 0x00000020, both in the
+register file and in the core's copy of the settings, and ID reads
+0x43464D02 in place of 0x43464D01 (doc/interface.rst, sections Registers
+and States). No port, pin, clock, flop, scan chain or macro changes. The RTL,
+constraints and flow scripts of release 1.0 are kept exactly, so that `make`
+still rebuilds the release 1.0 database. The change is a pair of patches in
+eco/eco1, applied by make to a copy under build/eco1, and an ECO stage
+(flow/eco_stage.tcl, flow/eco_shift.tcl) on the release 1.0 database, with
+its own sign-off configuration, signoff/cfm_top_eco1.toml.
+
+The patched netlist differs from release 1.0's in six registers, and every
+other compare point is proved equal. Their fan-in cones, 143 cells, are
+built into the database, 28 cells of the old cones that then drive nothing
+are removed, and 16 hold buffers repair shift-mode hold. No start cell
+moves, and the layers V7 to M9 keep every shape (runs/eco1.rst).
+
+| Target | Limit or goal | Measured | Run, commit |
+|---|---|---|---|
+| Frozen items | ports, pins, pin order, outline, clock tree, placement, V7 to M9 unchanged | all unchanged, with the 28 removed cells listed | eco1-2, a78adeb |
+| Cells added, removed, moved | at most 163, 28, 0 | 159, 28, 0 (0 resized) | eco1-2, a78adeb |
+| Nets rerouted | at most 550 | 368 | eco1-2, a78adeb |
+| Setup slack, worst of both modes and all corners | 0 or better | +77.8 ps (func, SS) | eco1-2, a78adeb |
+| Hold slack, both modes | 0 or better | +9.9 ps (FF, func and shift) | eco1-2, a78adeb |
+| CLOSE length at the reset settings | 16 cycles (CLOSE_THRESHOLD plus 8) | 16 cycles; 40 at CLOSE_THRESHOLD 32 | eco1-2, a78adeb (bench, registers run) |
+| Own checks on the ECO layout | all pass | routed equivalence with the patched RTL, scan shift, clock targets and skew schedule, cell shares, four-state: all pass | eco1-2, a78adeb |
+
+Release 1.1 is not yet signed off: the runs above started from the release
+1.0 database and did not run every sign-off group on the same layout
+(runs/eco1.rst).
 
 ## Open items
 
@@ -96,7 +129,7 @@ files made the run. runs/signoff.csv holds the recorded figures of route-8.
 - One SPEF serves SS, TT and FF, since the kit's extraction rules hold a
   single RC corner; there is no max or min RC file (doc/handoff.rst,
   section Parasitics).
-- The cell count (107,701 synthesized) is about twice the plan's estimate,
+- The cell count (107,680 synthesized cells by the sign-off count of route-8) is about twice the plan's estimate,
   because every bank keeps four in-flight entries of 256 bits
   (runs/bank_count.rst).
 - ASAP7 has no metal fill rules in the flow's platform, so the layout has
@@ -114,11 +147,12 @@ Verilator, Yosys and rumur).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: function sign-off groups (lock, design, bench, mutants, coverage), the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, the floorplan and scan-chain check, the cell-share check's bad case and the four-state simulation, each with its bad case |
+| `bash .ci/run` | the test command: function sign-off groups (lock, design, bench, mutants, coverage) of release 1.0 and of the release 1.1 copy, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, the floorplan and scan-chain check, the cell-share check's bad case and the four-state simulation, each with its bad case |
 | `make synth`, `make floorplan`, `make place` | synthesis and the flow through placement into build/ |
 | `make cts`, `make route`, `make final` | the clock tree, routing with fillers, and the final database, netlist, parasitics and merged GDS |
-| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks (routed equivalence, scan chains, scan shift, clock targets, cell shares, four-state simulation); fails if any of them fails |
-| `make handoff` | the hand-off from the closing sign-off run: GDS, LEF, netlists with and without physical cells, SPEF, timing models and stand-alone SDCs for each mode and corner, reports and a manifest (doc/handoff.rst); `make handoff-bad` shows its checks fail on bad inputs, and `make integration-figures` writes doc/integration_figures.rst |
+| `make signoff` | release 1.0: the flow to GDS, the whole sign-off run and the project's own checks (routed equivalence, scan chains, scan shift, clock targets, cell shares, four-state simulation); then release 1.1: the ECO on that layout, its sign-off run and the same own checks; fails if any of them fails, and build/signoff/own_checks.txt and build/signoff/eco1/own_checks.txt give the wall time of each part |
+| `make eco1-final`, `make eco1-function` | the release 1.1 layout from the release 1.0 database, and the function sign-off groups of the patched copy |
+| `make handoff` | the hand-off of release 1.0 into build/handoff and of release 1.1 into build/handoff_1_1, each from its closing sign-off run: GDS, LEF, netlists with and without physical cells, SPEF, timing models and stand-alone SDCs for each mode and corner, reports and a manifest (doc/handoff.rst); `make handoff-bad` shows its checks fail on bad inputs, and `make integration-figures` writes doc/integration_figures.rst |
 | `make equivalence`, `make equivalence-routed` | the placed or routed netlist against the RTL |
 | `make clock-check`, `make skew-schedule` | insertion delay, port-register skew, skew schedule and clock-path slew on the routed design, and doc/skew_schedule.rst from the same tables |
 | `make cell-check` | hold-buffer area, SLVT share and the floorplan's utilization and aspect |
@@ -141,7 +175,7 @@ everything in it is rebuilt by make from the committed files.
 - doc/interface.rst: ports, records, states, registers and resets
 - doc/microarchitecture.rst, doc/edge_units.rst, doc/registers_and_crossings.rst: the units as built
 - doc/scan.rst: scan chains and the shift simulation
-- doc/skew_schedule.rst: the skew schedule, generated from the routed design
+- doc/skew_schedule.rst, doc/skew_schedule_1_1.rst: the skew schedules of the release 1.0 and 1.1 layouts, generated from them
 - doc/handoff.rst: the hand-off views
 - doc/protocol_models.rst: the protocol models and what they found
 - doc/verification.rst: the testbench's runs and coverage
