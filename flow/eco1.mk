@@ -138,14 +138,23 @@ eco1-skew-schedule: $(ECO1_RESULTS)/6_final.gds
 # release 1.1 views from the ECO layout and its sign-off run, in a folder of
 # their own; make handoff builds them after release 1.0's
 ECO1_HANDOFF ?= 1
+ECO1_HANDOFF_DIR = $(CFM_ROOT)/build/handoff_1_1
 ifeq ($(ECO1_HANDOFF),1)
 handoff: handoff-eco1
 endif
 
 handoff-eco1:
-	$(MAKE) --no-print-directory handoff ECO1_HANDOFF=0 HANDOFF_DIR=$(CFM_ROOT)/build/handoff_1_1 \
+	$(MAKE) --no-print-directory handoff ECO1_HANDOFF=0 HANDOFF_DIR=$(ECO1_HANDOFF_DIR) \
 	  HANDOFF_FROM=$(ECO1_RESULTS)/6_final SIGNOFF_DIR=$(SIGNOFF_DIR)/eco1 HANDOFF_ARRIVALS=$(ECO1_CLOCKS)/arrivals \
 	  HANDOFF_SCHEDULE=$(ECO1_SCHEDULE)
+
+# layout figures of the integration notes for release 1.1, from the ECO
+# layout, its sign-off run and the release 1.1 hand-off
+.PHONY: eco1-integration-figures
+eco1-integration-figures:
+	$(MAKE) --no-print-directory integration-figures ECO1_HANDOFF=0 HANDOFF_DIR=$(ECO1_HANDOFF_DIR) \
+	  HANDOFF_FROM=$(ECO1_RESULTS)/6_final SIGNOFF_DIR=$(SIGNOFF_DIR)/eco1 HANDOFF_ARRIVALS=$(ECO1_CLOCKS)/arrivals \
+	  HANDOFF_SCHEDULE=$(ECO1_SCHEDULE) INTEGRATION_FIGURES=$(CFM_ROOT)/doc/integration_figures_1_1.rst
 
 # sign-off function groups of the patched copy, as CI runs them
 .PHONY: eco1-function
