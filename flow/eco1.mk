@@ -133,7 +133,8 @@ ECO1_SCHEDULE = $(CFM_ROOT)/doc/skew_schedule_1_1.rst
 eco1-skew-schedule: $(ECO1_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory clock-arrivals clock-paths $(ECO1_CLOCK_VARS)
 	$(CLOCK_SCHEDULE) --arrivals $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(ECO1_CLOCKS)/arrivals/$(mode)_$(corner).tsv)) \
-	  --paths $(foreach mode,$(CLOCK_MODES),$(foreach corner,SS FF,$(ECO1_CLOCKS)/paths/$(mode)_$(corner).tsv)) --out $(ECO1_SCHEDULE)
+	  --paths $(foreach mode,$(CLOCK_MODES),$(foreach corner,SS FF,$(ECO1_CLOCKS)/paths/$(mode)_$(corner).tsv)) --target eco1-skew-schedule \
+	  --out $(ECO1_SCHEDULE)
 
 # release 1.1 views from the ECO layout and its sign-off run, in a folder of
 # their own; make handoff builds them after release 1.0's
@@ -154,7 +155,8 @@ handoff-eco1:
 eco1-integration-figures:
 	$(MAKE) --no-print-directory integration-figures ECO1_HANDOFF=0 HANDOFF_DIR=$(ECO1_HANDOFF_DIR) \
 	  HANDOFF_FROM=$(ECO1_RESULTS)/6_final SIGNOFF_DIR=$(SIGNOFF_DIR)/eco1 HANDOFF_ARRIVALS=$(ECO1_CLOCKS)/arrivals \
-	  HANDOFF_SCHEDULE=$(ECO1_SCHEDULE) INTEGRATION_FIGURES=$(CFM_ROOT)/doc/integration_figures_1_1.rst
+	  HANDOFF_SCHEDULE=$(ECO1_SCHEDULE) INTEGRATION_FIGURES=$(CFM_ROOT)/doc/integration_figures_1_1.rst \
+	  INTEGRATION_FIGURES_TARGET=eco1-integration-figures
 
 # sign-off function groups of the patched copy, as CI runs them
 .PHONY: eco1-function

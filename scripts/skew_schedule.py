@@ -185,6 +185,7 @@ def main():
     parser.add_argument("--config", required=True, help="flow settings with CFM_MEMORY_CLOCK_OFFSETS")
     parser.add_argument("--root", required=True, help="repository root, for the paths in the text")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--target", default="skew-schedule", help="make target that writes the schedule")
     arguments = parser.parse_args()
     root = os.path.abspath(arguments.root)
 
@@ -254,7 +255,7 @@ def main():
         f"``scripts/clock_arrivals.tcl`` measures and the worst paths that ``scripts/clock_paths.tcl`` reports "
         f"on {source}, under the constraints in ``{relative(slow.design['sdc'], root)}`` and "
         f"``{relative(shift_sdc, root)}`` and the memory offsets of CFM_MEMORY_CLOCK_OFFSETS in "
-        f"``{relative(arguments.config, root)}``. It is not edited by hand, and ``make skew-schedule`` "
+        f"``{relative(arguments.config, root)}``. It is not edited by hand, and ``make {arguments.target}`` "
         f"writes it again from the routed design.",
         "",
         f"{SCHEDULE_CLOCK} is balanced at {balanced[SLOW]:.1f} ps at SS and {balanced[FAST]:.1f} ps at FF, "
