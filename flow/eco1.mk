@@ -147,6 +147,7 @@ endif
 handoff-eco1:
 	$(MAKE) --no-print-directory handoff ECO1_HANDOFF=0 HANDOFF_DIR=$(ECO1_HANDOFF_DIR) \
 	  HANDOFF_FROM=$(ECO1_RESULTS)/6_final SIGNOFF_DIR=$(SIGNOFF_DIR)/eco1 HANDOFF_ARRIVALS=$(ECO1_CLOCKS)/arrivals \
+	  HANDOFF_CELL_CHECK=$(abspath $(SIGNOFF_DIR))/eco1/eco1-cell-check.log \
 	  HANDOFF_SCHEDULE=$(ECO1_SCHEDULE)
 
 # layout figures of the integration notes for release 1.1, from the ECO
@@ -155,6 +156,7 @@ handoff-eco1:
 eco1-integration-figures:
 	$(MAKE) --no-print-directory integration-figures ECO1_HANDOFF=0 HANDOFF_DIR=$(ECO1_HANDOFF_DIR) \
 	  HANDOFF_FROM=$(ECO1_RESULTS)/6_final SIGNOFF_DIR=$(SIGNOFF_DIR)/eco1 HANDOFF_ARRIVALS=$(ECO1_CLOCKS)/arrivals \
+	  HANDOFF_CELL_CHECK=$(abspath $(SIGNOFF_DIR))/eco1/eco1-cell-check.log \
 	  HANDOFF_SCHEDULE=$(ECO1_SCHEDULE) INTEGRATION_FIGURES=$(CFM_ROOT)/doc/integration_figures_1_1.rst \
 	  INTEGRATION_FIGURES_TARGET=eco1-integration-figures
 

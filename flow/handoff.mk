@@ -11,6 +11,8 @@ HANDOFF_TOOL = $(VIEWS_TOOL)
 SIGNOFF_DIR ?= $(BUILD)/signoff
 HANDOFF_SIGNOFF = $(abspath $(SIGNOFF_DIR))
 HANDOFF_ARRIVALS ?= $(CFM_ROOT)/build/clock_checks/arrivals
+# the log of the cell-share check on the same layout
+HANDOFF_CELL_CHECK ?= $(HANDOFF_SIGNOFF)/cell-check.log
 # HANDOFF_OTHER_CONSTRAINTS=1 lets the manifest list committed constraints
 # that differ from those of the sign-off run, where it would otherwise fail
 HANDOFF_OTHER_CONSTRAINTS ?= 0
@@ -54,7 +56,7 @@ handoff_session = $(HANDOFF_TOOL) $(CFM_ROOT)/flow/$(1) > $(2) 2>&1 || { tail -n
 HANDOFF_SPEF_FROM = $(HANDOFF_SIGNOFF)/$(TOP)/parasitics
 HANDOFF_INPUTS = $(HANDOFF_FROM).gds $(HANDOFF_FROM).def $(HANDOFF_FROM).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_FROM)/$(corner).spef) \
-  $(HANDOFF_SIGNOFF)/$(TOP)/report.json $(HANDOFF_SIGNOFF)/cell-check.log \
+  $(HANDOFF_SIGNOFF)/$(TOP)/report.json $(HANDOFF_CELL_CHECK) \
   $(foreach case,$(HANDOFF_CASES),$(HANDOFF_ARRIVALS)/$(case).tsv) \
   $(CFM_ROOT)/$(FUNC_SDC) $(CFM_ROOT)/$(SHIFT_SDC) $(CFM_ROOT)/signoff/$(TOP).power.toml
 
@@ -211,7 +213,7 @@ $(HANDOFF_REPORTS)/ir_summary.txt: $(HANDOFF_WORK)/inputs.sha $(CFM_ROOT)/script
 
 $(HANDOFF_REPORTS)/hold_buffers.txt: $(HANDOFF_WORK)/inputs.sha $(CFM_ROOT)/scripts/handoff_reports.py
 	@mkdir -p $(dir $@)
-	$(HANDOFF_REPORT) cells --log $(HANDOFF_SIGNOFF)/cell-check.log -o $@ > /dev/null
+	$(HANDOFF_REPORT) cells --log $(HANDOFF_CELL_CHECK) -o $@ > /dev/null
 
 # The schedule is generated from a layout and names its DEF by SHA-256, so
 # a schedule of another layout is refused.
@@ -260,12 +262,12 @@ handoff-bad: handoff
 	@{ cat $(HANDOFF_DIR)/$(TOP)_func_SS.sdc; \
 	  echo 'set_false_path -hold -to [get_pins {u_no_such_cell/D}]'; } > $(HANDOFF_BAD)/unmatched.sdc
 	@sed 's/^worst\tmax\t/worst\tmax\t9/' $(HANDOFF_WORK)/delivered_func_SS.tsv > $(HANDOFF_BAD)/delivered_moved.tsv
-	@grep -v 'hold buffers' $(HANDOFF_SIGNOFF)/cell-check.log > $(HANDOFF_BAD)/no_hold_line.log
+	@grep -v 'hold buffers' $(HANDOFF_CELL_CHECK) > $(HANDOFF_BAD)/no_hold_line.log
 	@sed '$$d' $(HANDOFF_ARRIVALS)/func_SS.tsv > $(HANDOFF_BAD)/func_SS.tsv
 	@sed '0,/^ *FILLER_ASAP7_75t_L /s//  BUFx2_ASAP7_75t_L /' $(HANDOFF_DIR)/$(TOP).physical.v > $(HANDOFF_BAD)/physical.v
 	@mkdir -p $(HANDOFF_BAD)/signoff/$(TOP)/parasitics
 	@ln -s $(HANDOFF_SIGNOFF)/$(TOP)/report.json $(HANDOFF_BAD)/signoff/$(TOP)/report.json
-	@ln -s $(HANDOFF_SIGNOFF)/cell-check.log $(HANDOFF_BAD)/signoff/cell-check.log
+	@ln -s $(HANDOFF_CELL_CHECK) $(HANDOFF_BAD)/signoff/cell-check.log
 	@for corner in $(HANDOFF_CORNERS); do echo "*SPEF corner $$corner" > $(HANDOFF_BAD)/signoff/$(TOP)/parasitics/$$corner.spef; done
 	$(call handoff_must_fail,$(HANDOFF_SDC_TOOL) resolve --raw $(HANDOFF_WORK)/written_func_SS.sdc \
 	  --table $(HANDOFF_BAD)/cut_short.tsv --source x --mode func --corner SS --ports $(HANDOFF_BAD)/p.tsv \
