@@ -20,7 +20,7 @@ MADE_BY = [
                         "set_driving_cell (flow/handoff.tcl)"),
     ("cfm_top_*_*.sdc", "constraints of one mode and corner that stand alone, resolved by scripts/handoff_sdc.py "
                         "from the committed constraints timed on the final layout (flow/handoff_sdc.tcl)"),
-    ("skew_schedule.rst", "skew schedule, copied from doc/skew_schedule.rst"),
+    ("skew_schedule.rst", "skew schedule of the same layout, copied from {schedule}"),
     ("reports/timing/*/*/*.rpt", "sign-off timing reports of one mode and corner, copied"),
     ("reports/timing/summary.txt", "sign-off timing summary (scripts/handoff_reports.py timing)"),
     ("reports/port_budgets.txt", "port budgets and slacks by bus (scripts/handoff_reports.py ports)"),
@@ -62,6 +62,7 @@ def main():
     parser.add_argument("--constraints", nargs="+", required=True, help="committed constraints, from the root")
     parser.add_argument("--accept-other-constraints", action="store_true",
                         help="list constraints that differ from the sign-off run's instead of failing")
+    parser.add_argument("--schedule", default="doc/skew_schedule.rst", help="committed skew schedule, from the root")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -124,7 +125,8 @@ def main():
     lines.append(f"{'file':<44} {'bytes':>11}  {'sha256':<16}  made by")
     for path in files:
         relative = str(path.relative_to(handoff))
-        made_by = next((text for pattern, text in MADE_BY if fnmatch.fnmatch(relative, pattern)), None)
+        made_by = next((text.format(schedule=arguments.schedule) for pattern, text in MADE_BY
+                        if fnmatch.fnmatch(relative, pattern)), None)
         if made_by is None:
             failures.append(f"{relative} has no entry in the manifest's list")
             made_by = "unknown"
