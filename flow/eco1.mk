@@ -158,7 +158,7 @@ eco1-integration-figures:
 	  HANDOFF_FROM=$(ECO1_RESULTS)/6_final SIGNOFF_DIR=$(SIGNOFF_DIR)/eco1 HANDOFF_ARRIVALS=$(ECO1_CLOCKS)/arrivals \
 	  HANDOFF_CELL_CHECK=$(abspath $(SIGNOFF_DIR))/eco1/eco1-cell-check.log \
 	  HANDOFF_SCHEDULE=$(ECO1_SCHEDULE) INTEGRATION_FIGURES=$(CFM_ROOT)/doc/integration_figures_1_1.rst \
-	  INTEGRATION_FIGURES_TARGET=eco1-integration-figures
+	  INTEGRATION_FIGURES_TARGET=eco1-integration-figures HANDOFF_SCAN_LOG=$(abspath $(SIGNOFF_DIR))/eco1/eco1-scan-shift.log
 
 # sign-off function groups of the patched copy, as CI runs them
 .PHONY: eco1-function

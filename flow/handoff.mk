@@ -228,13 +228,15 @@ $(HANDOFF_DIR)/skew_schedule.rst: $(HANDOFF_SCHEDULE) $(HANDOFF_WORK)/inputs.sha
 # layout figures of the integration notes, written again from the final run
 INTEGRATION_FIGURES = $(CFM_ROOT)/doc/integration_figures.rst
 INTEGRATION_FIGURES_TARGET = integration-figures
+# the log of the scan-chain trace on the same layout
+HANDOFF_SCAN_LOG ?= $(HANDOFF_SIGNOFF)/scan-chains.log
 
 integration-figures: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/$(TOP)_$(case).sdc)
 	PYTHONDONTWRITEBYTECODE=1 python3 $(CFM_ROOT)/scripts/handoff_figures.py --root $(CFM_ROOT) \
 	  --arrivals $(HANDOFF_ARRIVAL_TABLES) --def $(HANDOFF_FROM).def \
 	  --ports $(foreach case,$(HANDOFF_CASES),$(HANDOFF_REPORTS)/ports_$(case).tsv) \
 	  --signoff $(HANDOFF_SIGNOFF) --power $(CFM_ROOT)/signoff/$(TOP).power.toml --target $(INTEGRATION_FIGURES_TARGET) \
-	  -o $(INTEGRATION_FIGURES).new
+	  --scan-log $(HANDOFF_SCAN_LOG) -o $(INTEGRATION_FIGURES).new
 	mv $(INTEGRATION_FIGURES).new $(INTEGRATION_FIGURES)
 
 # Every check of the hand-off must reject a bad input: each case below is

@@ -250,6 +250,7 @@ def main():
     parser.add_argument("--power", required=True)
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--target", default="integration-figures", help="make target that writes the figures")
+    parser.add_argument("--scan-log", help="log of the scan-chain trace, by default scan-chains.log of the sign-off run")
     arguments = parser.parse_args()
 
     try:
@@ -268,7 +269,7 @@ def main():
         lines += part("ports", port_part(arguments.ports))
         lines += part("pins", pin_part(arguments.definition))
         lines += part("supply", supply_part(arguments.power, report))
-        lines += part("scan", scan_part(Path(arguments.signoff) / "scan-chains.log"))
+        lines += part("scan", scan_part(Path(arguments.scan_log or Path(arguments.signoff) / "scan-chains.log")))
     except InputError as error:
         print(f"handoff figures: FAIL {error}", file=sys.stderr)
         return 2
