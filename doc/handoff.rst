@@ -183,6 +183,100 @@ The views are not in the repository. They stay in the clone's build folder;
 ``make signoff`` and ``make handoff`` on a clone of 6564f47 build them
 again.
 
+Release 1.1
+-----------
+
+Release 1.1 is the hand-off of the ECO layout (Interface specification,
+section Registers, for the two reset values that change). ``make handoff``
+builds it into ``build/handoff_1_1`` after release 1.0's, from the ECO's
+final layout, the ECO's sign-off run in ``build/signoff/eco1`` with the logs
+of its own checks, the clock arrival tables of the ECO layout and
+``doc/skew_schedule_1_1.rst``. Its files are those listed above, with the
+same names.
+
+The views below were built by ``make handoff`` on the clone of run
+release-1.1 at commit 062f076, after that run and the release run of
+the ECO configuration (run record of the release 1.1 ECO, section Release
+run). Between d6ac14d, whose files made the run, and 062f076, no RTL,
+constraint, layout script or sign-off configuration changed: the later
+commits add the recorded figures, the release 1.1 bench step, the hand-off's
+cell-check and schedule settings for release 1.1 and the make targets of the
+documents. Its manifest begins::
+
+  commit           062f07690dfa993135861e184fbc366c25238361
+  sign-off run     <clone>/build/signoff/eco1 (verdict PASS, release False)
+  layout           <clone>/build/flow/.../eco1/6_final.def and .gds, the files that run read
+
+It lists no file of the checkout as new or changed. The sign-off run that it
+names is the recorded run of the ECO configuration; the release run of the
+same layout is recorded beside it.
+
+========================= ================== ==================================
+File                      SHA-256 (first 16) Note
+========================= ================== ==================================
+``cfm_top.gds``           0da092d4d901df1e   208,371,190 bytes
+``cfm_top.lef``           81202dba582013b9   the same file as release 1.0's
+``cfm_top.v``             a95080d269c65060
+``cfm_top.physical.v``    02a47ea78e26a2b2
+``cfm_top.spef``          12a3bbbb37ec068f   one file for SS, TT and FF
+``cfm_top_func_SS.lib``   47e6245be1ecf956
+``cfm_top_func_TT.lib``   bce9228a4a3b8e6f
+``cfm_top_func_FF.lib``   9650e6ac45698259
+``cfm_top_shift_SS.lib``  29e43f199ac8c789
+``cfm_top_shift_TT.lib``  3e0842c2ec5e6257
+``cfm_top_shift_FF.lib``  5dd625132fceb63d
+``cfm_top_func_SS.sdc``   15660f9092c2b4b1
+``cfm_top_func_TT.sdc``   6f38efc5456b7ff6
+``cfm_top_func_FF.sdc``   ccfa9f2d1ed95cf1
+``cfm_top_shift_SS.sdc``  0c8012d44cec87a4
+``cfm_top_shift_TT.sdc``  9d1a6e98b7aca559
+``cfm_top_shift_FF.sdc``  fdda1f4a4726eea2
+========================= ================== ==================================
+
+What changes at the boundary:
+
+- Nothing physical. ``cfm_top.lef`` is the same file byte for byte as the
+  one that the same ``make handoff`` wrote for release 1.0 (SHA-256
+  81202dba582013b9fd66ee408272bf888d4be7a002ec6ac62ac7aa374fb7a99d for both,
+  and ``cmp`` finds no difference), and that is also the digest of the
+  release 1.0 hand-off in the section above. Pins, outline, blockages and
+  supply pins are therefore unchanged.
+- The netlists change inside the block only: 159 cells added and 28
+  removed, no port changed. The logical netlist has 137,029 instances.
+- The timing models and stand-alone constraints are written again from the
+  ECO layout. The worst port slack of each bus at func TT and FF moves by
+  under 0.5 ps on core_clk. At func SS it moves by up to 8.8 ps on core_clk
+  (m_axis_tuser setup, 240.5 ps in release 1.0 and 231.7 ps in 1.1), and on
+  the APB buses by up to 158.9 ps (apb_pslverr setup, 5,723.2 and 5,564.3 ps
+  of the 10 ns period). The ECO's cones start at the APB inputs, among
+  other leaves. The causes of the single moves were not analysed. Every
+  budget is still met, with the slacks of ``reports/port_budgets.txt``.
+- The largest cell_rise of a rising-edge arc in the func models is 1,043.4
+  ps at SS, 926.1 at TT and 862.3 at FF in both releases.
+- The clock insertion delay is unchanged within 0.1 ps (latest core_clk
+  register at SS 344.9 ps, 344.8 in release 1.0), so the top level keeps its
+  clock balance.
+
+Each of the six delivered constraint files was timed against the committed
+constraints in a session of its own and agreed within 0.001 ps (func SS:
+worst setup 79.4 ps, worst hold 30.7 ps, 1,284 port checks). The release 1.0
+hand-off that the same ``make handoff`` rebuilt from the rebuilt route-8
+layout matches the files of the release 1.0 table above, digest for digest,
+except ``cfm_top.gds`` (d74477839453c942) and ``cfm_top.spef``
+(a8d8703a1dcf6180), which carry the time of writing and were not compared
+beyond their digests.
+
+``make handoff-bad`` was then run on the release 1.1 hand-off, with the
+variables of ``make handoff-eco1`` on its command line (``ECO1_HANDOFF=0``,
+``HANDOFF_DIR``, ``HANDOFF_FROM``, ``SIGNOFF_DIR``, ``HANDOFF_ARRIVALS``,
+``HANDOFF_CELL_CHECK`` and ``HANDOFF_SCHEDULE``), and every one of the 19
+cases was rejected with the line named below, the schedule case with ``the
+schedule names no DEF with SHA-256 97dbbc621e9aac88``. It rewrote the
+manifest from the same checkout, with the same head. The integration tables
+of release 1.1 were then written by ``make eco1-integration-figures`` on the
+same clone at be2302f, which takes the scan-chain trace from the scan-shift
+log of the ECO layout.
+
 Parasitics
 ----------
 

@@ -9,7 +9,8 @@ describes. The tables in this document are generated from the final layout and
 its sign-off run by ``make integration-figures`` (``scripts/handoff_figures.py``
 writes ``doc/integration_figures.rst``), and are written again whenever the
 layout changes. The figures below are those of release 1.0: the layout of
-run route-8, made from commit 6564f47, and its sign-off run.
+run route-8, made from commit 6564f47, and its sign-off run. The section
+Release 1.1 gives what changed for release 1.1, with its own figures.
 
 .. include:: integration_figures.rst
    :start-after: .. part status
@@ -132,6 +133,35 @@ figure above. The drops of the two levels add, so the 3% of each rail is
 shared between the block and the top level. The top level's own drop up to
 the M9 contacts must stay within the difference between 3% and the block's
 figure.
+
+Release 1.1
+-----------
+
+Release 1.1 changes two reset values inside the block (CLOSE_THRESHOLD and
+ID, Interface specification, sections Registers and States) by an ECO on the
+release 1.0 layout. Its pins, outline, abstract, clock tree, scan chains and
+supply grid are those of release 1.0, and its LEF is the same file byte for
+byte (Hand-off views, section Release 1.1). A top level built on release 1.0
+takes release 1.1 with no change to its floorplan, pin access, clock balance
+or grid. Its timing models and constraints are written again from the ECO
+layout. The figures of release 1.1 below come from the layout that ``make
+signoff`` built on a clean clone of commit d6ac14d (run release-1.1) and its
+sign-off run, written by ``make eco1-integration-figures``. The insertion
+delays are within 0.1 ps of release 1.0's. The port slacks at func SS move by
+up to 8.8 ps on core_clk and up to 159 ps on the APB buses (Hand-off views,
+section Release 1.1), and every budget is still met.
+
+.. include:: integration_figures_1_1.rst
+   :start-after: .. part status
+   :end-before: .. end of part status
+
+.. include:: integration_figures_1_1.rst
+   :start-after: .. part insertion
+   :end-before: .. end of part insertion
+
+.. include:: integration_figures_1_1.rst
+   :start-after: .. part ports
+   :end-before: .. end of part ports
 
 What the figures rest on
 ------------------------

@@ -155,9 +155,18 @@ again with CLOSE_THRESHOLD at 32. The run fails unless each length equals the
 model's CLOSE_THRESHOLD plus 8 cycles and the length at the reset value is
 the shorter. It gives 16 and 40 cycles, and the first is the sign-off figure
 ``bench_close_cycles``. On a copy that kept the reset value 32, the run failed
-with both measurement errors, as it must. The twelve runs, the coverage and
-the mutants are those of release 1.0 on the copy (27 of 30 and 18 of 20
-mutants caught, every line and branch covered).
+with both measurement errors, as it must.
+
+The ``alternate`` run of release 1.1 ends with one more step. For each of
+bid, ask and last, four dirty instruments in every bank get an update with
+the field in the mask, and one of them a second update without it while the
+first is still in flight. Nothing else reaches that instrument before the
+drain, so its record must keep the field of the earlier update. The step was
+added because the release 1.1 draw of the mutation check left an inverted
+ask bit of a fold's base unseen (run record of the release 1.1 ECO, section
+Mutant 22). The other eleven runs are those of release 1.0 on the copy. With
+the step, the function groups of the release 1.1 configuration catch 28 of
+30 and 18 of 20 mutants and cover every line and branch.
 
 The ECO netlist is compared register by register with release 1.0's, and
 the layout's netlist is proved equal to the patched RTL. The project's own

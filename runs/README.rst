@@ -24,6 +24,7 @@ route-7      2b4ab96 sign-off       +115.6    0       +10.4     0        0     1
 route-8      6564f47 sign-off       +77.8     0       +9.9      0        0     17,271                route_8.rst
 eco1-1       4f8d344 sign-off (5)   +77.7     0       -11.0     0        0     17,280                eco1.rst
 eco1-2       a78adeb sign-off (6)   +77.8     0       +9.9      --       --    --                    eco1.rst
+release-1.1  d6ac14d sign-off (7)   +77.8     0       +9.9      0        0     17,281                eco1.rst
 ============ ======= ============== ========= ======= ========= ======== ===== ===================== =================
 
 ``signoff run --release`` on the route-8 layout, alone and after the
@@ -45,3 +46,8 @@ function groups, whose bench patch was not yet complete.
 
 (6) release 1.1 ECO, with the shift-mode hold pass; only the groups lock,
 design, bench, gatesim, slack, frozen and goals were run on it.
+
+(7) one complete ``make signoff`` on a clean clone: release 1.0 rebuilt and
+signed off with route-8's figures, then the release 1.1 ECO signed off, every
+own check passing on both; the row gives release 1.1. The release run of the
+ECO configuration ran at 1fb2eac, which adds the recorded figures.

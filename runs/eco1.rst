@@ -147,3 +147,124 @@ What was not checked on these runs: the mutants and coverage of the patched
 copy ran on the sources alone (27 of 30 and 18 of 20, 100% of lines and
 branches), and the complete sign-off of both releases from a clean checkout
 is the release run below.
+
+Release run
+-----------
+
+Run release-1.1 is one ``make signoff SIGNOFF_RECORD=--record`` on a clean
+clone of commit d6ac14d, with build/ empty. It rebuilt release 1.0, whose
+final DEF has SHA-256 e44c9bd5fcfd67cd as route-8's, and gave SIGNOFF PASS
+for cfm_top with every figure equal to those recorded for route-8. It then
+built the ECO, whose final DEF has SHA-256 97dbbc621e9aac88 as in eco1-2, and
+gave SIGNOFF PASS for cfm_top_eco1::
+
+  SIGNOFF PASS cfm_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS cfm_top_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every own check passed on both layouts. signoff/pending was empty. The
+sign-off runs ran one at a time at -j 8; the memory in use on the machine
+stayed under 24 GB of 47 in the samples taken.
+
+======================================= ============ ============
+Part                                    Wall time    Result
+======================================= ============ ============
+synthesis and flow to GDS, release 1.0  about 13 min built
+sign-off run, cfm_top                   77 min       SIGNOFF PASS
+five other own checks, release 1.0      under 1 min  pass
+clock targets and skew schedule, 1.0    23 min       pass
+ECO layout, release 1.1                 3 min        built
+sign-off run, cfm_top_eco1              84 min       SIGNOFF PASS
+four other own checks, release 1.1      under 1 min  pass
+clock targets and skew schedule, 1.1    27 min       pass
+whole ``make signoff``                  227 min
+======================================= ============ ============
+
+The five other own checks of release 1.0 are routed equivalence, scan
+chains, scan shift, cell shares and four-state, each under a minute; those of
+release 1.1 are routed equivalence with the patched RTL, scan shift, cell
+shares and four-state of the patched RTL. The flow's time is the rest of the whole after the parts that
+own_checks.txt records in minutes. A mutation run of the release 1.1
+configuration at -j 4 ran beside the first 13 minutes of the cfm_top
+sign-off, and function runs of another checkout at -j 4 beside much of the
+rest. The release run below and a CI run ran beside the own checks of the
+ECO layout.
+
+================================ ============== ==============
+Figure                           cfm_top        cfm_top_eco1
+================================ ============== ==============
+setup, func SS (ps)              +77.8          +77.8
+setup, func FF (ps)              +218.2         +217.9
+setup, shift SS (ps)             +4,690.0       +4,689.8
+hold, func and shift FF (ps)     +9.9           +9.9
+hold, func and shift SS (ps)     +30.7          +30.7
+synthesized cells                107,680        107,135
+routed standard-cell area (um2)  17,271.0       17,281.1
+wire length (um)                 1,366,211      1,368,070
+workload power at TT (mW)        162.60         162.60
+IR drop, VDD                     2.39%          2.39%
+hold-buffer area, SLVT share     6.50%, 10.54%  6.50%, 10.54%
+cells added, removed, moved      --             159, 28, 0
+nets rerouted                    --             368
+mutants caught, all and control  28/30, 18/20   27/30, 18/20
+================================ ============== ==============
+
+The recorded figures of both configurations are in runs/signoff.csv, committed
+in 1fb2eac. ``signoff run signoff/cfm_top_eco1.toml --release -j 8`` then ran
+on the same clone at 1fb2eac, which adds to d6ac14d only that record, a make
+target for the integration tables of release 1.1 and the name of the make
+target in the text of two generated documents, with the ECO layout, its synthesized netlist
+and the release 1.0 database as start. It gave::
+
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS cfm_top_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+in 82 minutes, with the goals and the record of the run above, and its
+report marks the run as a release. It overlapped the own checks of the ECO
+layout, a CI run and a first build of the two hand-offs, but no other
+sign-off run.
+
+Mutant 22 of the patched copy
+-----------------------------
+
+The mutation check of the patched copy drew the same 50 mutants as release
+1.0's in run release-1.1 (the change named for each number is the same), and
+caught 27 of 30 over all modules and 18 of 20 in control logic. Mutants 8, 23, 90 and 106 change no port behaviour, as
+runs/mutants.rst shows for release 1.0 (in this draw 90 holds the valid of
+bank 6's held request at 1, which only keeps that bank's clock gate open).
+Mutant 22 was new::
+
+  note: survivor 22 (all): build/eco1/rtl/cfm_slot_bank.sv:269: bit 110 of
+  'entry_value[entry]' inverted, in the logic of g_bank[7].u_bank.fold_base
+
+It inverts bit 14 of the ask field of entry 2 of bank 7 as that entry feeds
+the base of a fold. The only fold in the bench that left ask out of its mask
+(the bank bursts step of the alternate run) was always followed, before the
+drain, by a fold to the same instrument that wrote ask again. Whether the
+mutant reached a record therefore rested on a random update at the end of
+the episode, which release 1.0's bench happened to make and the release 1.1
+bench, with CLOSE_THRESHOLD at 8, did not.
+
+The design check allows twelve bench runs and the bench has twelve, so the
+alternate run of the release 1.1 bench now ends with a further step. For each
+of bid, ask and last, four dirty instruments in every bank get an update with
+the field in the mask, and one of them a second update without it, one to
+five beats after its first, while the first is still in flight. Nothing else
+reaches that instrument before its record is drained and compared at the
+ports. The steps before it, with their stimulus and random draws, are
+unchanged, and the run grows from 7,868 to 16,359 cycles. With bit 110
+inverted for entry 2 of bank 7 in a scratch copy of the RTL, the alternate
+run failed in the new step and every other run passed::
+
+  BENCH FAIL record for instrument 479, run of 3 from 0000000116f4, differs:
+  ask f569e064/f569a064 (expected/seen) (updates without bid onto in-flight
+  updates, four instruments at once, every bank, cycle 9815) (8 errors)
+
+One inverted bit of bid, ask or last (bits 78, 110 and 142) in each of the 32
+entries of the eight banks failed the alternate run in all 96 scratch copies.
+The groups lock, design, bench, mutants and coverage of the release 1.1
+configuration then passed on the patched copy: 28 of 30 mutants caught over
+all modules, 18 of 20 in control logic, 710 of 710 lines and 334 of 334
+branches covered, and the bench figures (9,228 cycles, CLOSE 16 cycles)
+unchanged. The later groups were not run with this bench, and the release
+run above used the bench before it. The new step never folds onto an entry
+whose write waits for the port behind a drain.

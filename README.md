@@ -94,19 +94,49 @@ built into the database, 28 cells of the old cones that then drive nothing
 are removed, and 16 hold buffers repair shift-mode hold. No start cell
 moves, and the layers V7 to M9 keep every shape (runs/eco1.rst).
 
-| Target | Limit or goal | Measured | Run, commit |
-|---|---|---|---|
-| Frozen items | ports, pins, pin order, outline, clock tree, placement, V7 to M9 unchanged | all unchanged, with the 28 removed cells listed | eco1-2, a78adeb |
-| Cells added, removed, moved | at most 163, 28, 0 | 159, 28, 0 (0 resized) | eco1-2, a78adeb |
-| Nets rerouted | at most 550 | 368 | eco1-2, a78adeb |
-| Setup slack, worst of both modes and all corners | 0 or better | +77.8 ps (func, SS) | eco1-2, a78adeb |
-| Hold slack, both modes | 0 or better | +9.9 ps (FF, func and shift) | eco1-2, a78adeb |
-| CLOSE length at the reset settings | 16 cycles (CLOSE_THRESHOLD plus 8) | 16 cycles; 40 at CLOSE_THRESHOLD 32 | eco1-2, a78adeb (bench, registers run) |
-| Own checks on the ECO layout | all pass | routed equivalence with the patched RTL, scan shift, clock targets and skew schedule, cell shares, four-state: all pass | eco1-2, a78adeb |
+Release 1.1 is signed off: one complete `make signoff
+SIGNOFF_RECORD=--record` on a clean clone of commit d6ac14d (run
+release-1.1) rebuilt release 1.0 and gave SIGNOFF PASS for cfm_top, then
+built the ECO and gave SIGNOFF PASS for cfm_top_eco1, and every own check
+passed on both layouts. `signoff run signoff/cfm_top_eco1.toml --release`
+on the same clone, at commit 1fb2eac, which adds the recorded figures and
+changes no design file, gave SIGNOFF PASS, with 30 groups passing, the record among them (runs/eco1.rst, section
+Release run). The hand-off of release 1.1 is built by `make handoff` into
+build/handoff_1_1, and its LEF is the same file as release 1.0's
+(doc/handoff.rst, section Release 1.1).
 
-Release 1.1 is not yet signed off: the runs above started from the release
-1.0 database and did not run every sign-off group on the same layout
-(runs/eco1.rst).
+| Target | Limit or goal | Release 1.0, rebuilt in run release-1.1 | Release 1.1, run release-1.1 |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups pass, 6 not applicable | SIGNOFF PASS, 29 groups pass (frozen and goals among them), 5 not applicable |
+| Release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS (route-8 release run, 6564f47) | SIGNOFF PASS, 30 groups pass (goals and record too), 4 not applicable (release run, 1fb2eac) |
+| Own checks | all pass | routed equivalence, scan chains, scan shift, clock targets, cell shares, four-state: all pass | routed equivalence with the patched RTL, scan shift, clock targets and skew schedule, cell shares, four-state of the patched RTL: all pass |
+| Frozen items | ports, pins, pin order, outline, clock tree, placement, V7 to M9 unchanged | -- | all unchanged, with the 28 removed cells listed |
+| Cells added, removed, moved | at most 163, 28, 0 | -- | 159, 28, 0 (0 resized) |
+| Nets rerouted | at most 550 | -- | 368 |
+| Setup slack, worst of both modes and all corners | 0 or better | +77.8 ps (func, SS) | +77.8 ps (func, SS) |
+| Hold slack, both modes | 0 or better | +9.9 ps (FF) | +9.9 ps (FF) |
+| Insertion delay, every core_clk sink at SS | at most 350 ps | 344.8 ps | 344.9 ps |
+| Skew across the core_clk port registers, SS and FF | at most 80 ps | 20.8 ps, 19.8 ps | 20.8 ps, 19.8 ps |
+| Hold-buffer area, SLVT share | under 10%, at most 35% | 6.50%, 10.54% | 6.50%, 10.54% |
+| Static IR drop, each rail | at most 3% | VDD 2.39% | VDD 2.39% |
+| Routing, DRC, LVS | no violation | 0, 0, passes | 0, 0, passes |
+| Synthesized cells | sign-off bar 150,000 | 107,680 | 107,135 |
+| Standard-cell area, routed | -- | 17,271 um2 | 17,281 um2 |
+| Die area | at most 75,874 um2 | 75,874 um2 | 75,874 um2 |
+| Workload power at TT | none stated | 162.6 mW | 162.6 mW |
+| CLOSE length at the reset settings | CLOSE_THRESHOLD plus 8 cycles | not measured by the release 1.0 bench | 16 cycles; 40 at CLOSE_THRESHOLD 32 |
+| Line and branch coverage | at least 90% each | 100%, 100% | 100% (710 lines), 100% (334 branches) |
+| Mutants caught by the bench | 26 of 30 all, 14 of 20 control | 28 of 30, 18 of 20 | 27 of 30, 18 of 20 (28 of 30 with the bench of b93c6fb, function groups only) |
+
+Both columns come from run release-1.1 on the clone of d6ac14d, whose
+rebuilt release 1.0 layout is route-8's (DEF SHA-256 e44c9bd5fcfd67cd) and
+whose figures equal those recorded for route-8. The wall time of each part
+of that `make signoff` is in runs/eco1.rst, section Release run.
+
+Commit b93c6fb, after run release-1.1, strengthened the release 1.1
+testbench so that it catches mutant 22, which survived in run release-1.1
+(runs/eco1.rst, section Mutant 22). Only the function groups of the
+sign-off ran with that bench.
 
 ## Open items
 
@@ -137,6 +167,13 @@ Release 1.1 is not yet signed off: the runs above started from the release
   windows, as the sign-off command draws them.
 - The SRAM views are typical only, so every figure through a macro is an
   estimate.
+- Release 1.1 keeps the survivors 8, 23, 90 and 106 of release 1.0's draw.
+  Mutant 22 survived in run release-1.1 and is caught by the bench step of
+  commit b93c6fb, which only the function groups have run (runs/eco1.rst,
+  section Mutant 22).
+- The port slacks of release 1.1 at func SS moved by up to 8.8 ps on core_clk
+  and up to 159 ps on the APB buses against release 1.0, with every budget
+  met; the causes were not analysed (doc/handoff.rst, section Release 1.1).
 
 ## Use
 
@@ -151,7 +188,7 @@ Verilator, Yosys and rumur).
 | `make synth`, `make floorplan`, `make place` | synthesis and the flow through placement into build/ |
 | `make cts`, `make route`, `make final` | the clock tree, routing with fillers, and the final database, netlist, parasitics and merged GDS |
 | `make signoff` | release 1.0: the flow to GDS, the whole sign-off run and the project's own checks (routed equivalence, scan chains, scan shift, clock targets, cell shares, four-state simulation); then release 1.1: the ECO on that layout, its sign-off run and the same own checks; fails if any of them fails, and build/signoff/own_checks.txt and build/signoff/eco1/own_checks.txt give the wall time of each part |
-| `make eco1-final`, `make eco1-function` | the release 1.1 layout from the release 1.0 database, and the function sign-off groups of the patched copy |
+| `make eco1-final`, `make eco1-function`, `make eco1-skew-schedule`, `make eco1-integration-figures` | the release 1.1 layout from the release 1.0 database, the function sign-off groups of the patched copy, and the skew schedule and integration tables of the release 1.1 layout (doc/skew_schedule_1_1.rst, doc/integration_figures_1_1.rst) |
 | `make handoff` | the hand-off of release 1.0 into build/handoff and of release 1.1 into build/handoff_1_1, each from its closing sign-off run: GDS, LEF, netlists with and without physical cells, SPEF, timing models and stand-alone SDCs for each mode and corner, reports and a manifest (doc/handoff.rst); `make handoff-bad` shows its checks fail on bad inputs, and `make integration-figures` writes doc/integration_figures.rst |
 | `make equivalence`, `make equivalence-routed` | the placed or routed netlist against the RTL |
 | `make clock-check`, `make skew-schedule` | insertion delay, port-register skew, skew schedule and clock-path slew on the routed design, and doc/skew_schedule.rst from the same tables |
@@ -180,5 +217,5 @@ everything in it is rebuilt by make from the committed files.
 - doc/protocol_models.rst: the protocol models and what they found
 - doc/verification.rst: the testbench's runs and coverage
 - doc/design_review.rst: the review of the plan
-- doc/integration.rst: notes for the NIC top level
+- doc/integration.rst: notes for the NIC top level, with its tables in doc/integration_figures.rst and doc/integration_figures_1_1.rst, generated from the release 1.0 and 1.1 layouts
 - runs/: the run table and the records of runs that decided something
