@@ -180,14 +180,14 @@ whole ``make signoff``                  227 min
 ======================================= ============ ============
 
 The five other own checks of release 1.0 are routed equivalence, scan
-chains, scan shift, cell shares and four-state, each under a minute; those of
-release 1.1 are routed equivalence with the patched RTL, scan shift, cell
-shares and four-state of the patched RTL. The flow's time is the rest of the whole after the parts that
-own_checks.txt records in minutes. A mutation run of the release 1.1
-configuration at -j 4 ran beside the first 13 minutes of the cfm_top
-sign-off, and function runs of another checkout at -j 4 beside much of the
-rest. The release run below and a CI run ran beside the own checks of the
-ECO layout.
+chains, scan shift, cell shares and four-state; those of release 1.1 are
+routed equivalence with the patched RTL, scan shift, cell shares and
+four-state of the patched RTL. The flow's time is the rest of the whole after
+the parts that own_checks.txt records in minutes. A mutation run of the
+release 1.1 configuration at -j 4 ran beside the flow and the start of the
+cfm_top sign-off, and function runs of another checkout at -j 4 beside much
+of the cfm_top sign-off. The release run below and a CI run ran beside the
+own checks of the ECO layout.
 
 ================================ ============== ==============
 Figure                           cfm_top        cfm_top_eco1
@@ -212,8 +212,8 @@ The recorded figures of both configurations are in runs/signoff.csv, committed
 in 1fb2eac. ``signoff run signoff/cfm_top_eco1.toml --release -j 8`` then ran
 on the same clone at 1fb2eac, which adds to d6ac14d only that record, a make
 target for the integration tables of release 1.1 and the name of the make
-target in the text of two generated documents, with the ECO layout, its synthesized netlist
-and the release 1.0 database as start. It gave::
+target in the text of two generated documents, with the ECO layout, its
+synthesized netlist and the release 1.0 database as start. It gave::
 
   PASS  record       22 of 22 items passed, 0 s
   SIGNOFF PASS cfm_top_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
