@@ -3,7 +3,7 @@ CELL_CHECK_DEF ?= $(FINAL_DEF)
 CELL_CHECK_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 CELL_CHECK_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeram_256x128.lef fakeram7_2048x39.lef)
-CELL_CHECK = python3 $(CFM_ROOT)/scripts/check_cells.py --config $(CFM_ROOT)/flow/config.mk \
+CELL_CHECK = python3 $(CFM_ROOT)/scripts/check_cells.py --config $(CFM_ROOT)/$(FLOW_CONFIG) \
   $(addprefix --lef ,$(CELL_CHECK_LEFS))
 CELL_CHECK_BAD = $(CFM_ROOT)/tests/cases/bad_cells
 

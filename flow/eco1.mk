@@ -96,9 +96,10 @@ ECO1_NETLIST = $(ECO1_RESULTS)/6_final.v
 ECO1_FOUR_STATE_DESIGN = $(ECO1_RTL) $(addprefix build/eco1/,tb/models/fakeram_256x128.sv \
   tb/models/fakeregfile_128x64.sv tb/models/fakeram7_2048x39.sv) tests/throughput/kit_cells.sv
 ECO1_FOUR_STATE_BENCH = build/eco1/model/cfm_ref_pkg.sv build/eco1/tb/cfm_tb.sv
-ECO1_OWN_CHECKS = eco1-equivalence-routed eco1-scan-shift eco1-clock-check eco1-cell-check eco1-four-state
+ECO1_OWN_CHECKS = eco1-equivalence-routed eco1-scan-shift eco1-clock-check eco1-cell-check eco1-floorplan-check \
+  eco1-four-state
 
-.PHONY: eco1-equivalence-routed eco1-scan-shift eco1-clock-check eco1-cell-check eco1-four-state
+.PHONY: eco1-equivalence-routed eco1-scan-shift eco1-clock-check eco1-cell-check eco1-floorplan-check eco1-four-state
 
 # the routed ECO netlist against the patched RTL
 eco1-equivalence-routed: $(ECO1_RESULTS)/6_final.gds
@@ -118,6 +119,10 @@ eco1-clock-check: $(ECO1_RESULTS)/6_final.gds
 eco1-cell-check: $(ECO1_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory cell-check CELL_CHECK_DEF=$(ECO1_DEF) CELL_CHECK_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
 	  CHECKS_DIR=$(ECO1_DIR)/checks
+
+# floorplan targets on the ECO layout, against the netlist that sized it
+eco1-floorplan-check: $(ECO1_RESULTS)/6_final.gds
+	$(FLOORPLAN_CHECK) --def $(ECO1_DEF) --netlist $(SYNTH_DIR)/$(TOP).v --scan-netlist $(ECO1_NETLIST)
 
 # four-state runs of the patched RTL and testbench
 eco1-four-state: $(ECO1_DIR)/design.json

@@ -9,46 +9,81 @@ RTL_FILES ?= rtl/cfm_pkg.sv $(filter-out rtl/cfm_pkg.sv,$(sort $(wildcard rtl/*.
 FUNC_SDC = constraints/cfm_top.func.sdc
 SHIFT_SDC = constraints/cfm_top.shift.sdc
 FLOW_ONLY_SDC = flow/scan_en_free.sdc
-EARLY_CONFIG ?= signoff/cfm_top.toml
 
+# The same stages build two layouts. CFM_VARIANT=base is release 1.0, from
+# the frozen RTL in build/flow. CFM_VARIANT=compact is the compact
+# derivative: the patched copy of release 1.1 and its netlist, laid out with
+# the settings of flow/config_compact.mk in build/compact.
+CFM_VARIANT ?= base
+ifeq ($(CFM_VARIANT),compact)
+FLOW_CONFIG = flow/config_compact.mk
+FLOW_RTL = $(patsubst rtl/%,build/eco1/rtl/%,$(RTL_FILES))
+FLOW_RTL_COPY = $(CFM_ROOT)/build/eco1/design.json
+SYNTH_DIR = $(CFM_ROOT)/build/eco1/synth
+FLOW_DIR ?= $(CFM_ROOT)/build/compact
+FLOW_VARIANT_NAME = compact
+FLOW_VARIANT_VARS = FLOW_VARIANT=compact
+EARLY_CONFIG ?= signoff/cfm_top_compact.toml
+EARLY_OUT = build/signoff/compact_early
+EQUIV_DIR = $(CFM_ROOT)/build/compact/equivalence
+else ifeq ($(CFM_VARIANT),base)
+FLOW_CONFIG = flow/config.mk
+FLOW_RTL = $(RTL_FILES)
+FLOW_RTL_COPY =
 SYNTH_DIR = $(CFM_ROOT)/build/synth
 FLOW_DIR ?= $(CFM_ROOT)/build/flow
-FLOW_WORK = $(FLOW_DIR)/orfs
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/base
-FLOW_LOGS = $(FLOW_WORK)/logs/asap7/$(TOP)/base
-FLOW_STAMPS = $(FLOW_DIR)/stamps
+FLOW_VARIANT_NAME = base
+FLOW_VARIANT_VARS =
+EARLY_CONFIG ?= signoff/cfm_top.toml
+EARLY_OUT = build/signoff/early
 EQUIV_DIR = $(CFM_ROOT)/build/equivalence
+else
+$(error CFM_VARIANT is base or compact, not $(CFM_VARIANT))
+endif
+
+FLOW_WORK = $(FLOW_DIR)/orfs
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/$(FLOW_VARIANT_NAME)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/$(TOP)/$(FLOW_VARIANT_NAME)
+FLOW_STAMPS = $(FLOW_DIR)/stamps
 
 # DONT_USE_CELLS goes on the command line because the platform sets it
 # after the design's own settings.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CFM_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) CFM_SYNTH=$(SYNTH_DIR) \
+  DESIGN_CONFIG=$(CFM_ROOT)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) CFM_SYNTH=$(SYNTH_DIR) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*' $(ROUTER_VARS)
+ifneq ($(FLOW_VARIANT_VARS),)
+FLOW_MAKE += $(FLOW_VARIANT_VARS)
+endif
 
-FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
+CONFIG_INPUTS = $(sort flow/config.mk $(FLOW_CONFIG))
+FLOORPLAN_INPUTS = $(CONFIG_INPUTS) flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl tools/cfm.mk
-PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_check.tcl flow/placed.tcl tools/cfm.mk
-CTS_INPUTS = flow/config.mk flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/shift_hold.tcl $(FUNC_SDC) \
+PLACE_INPUTS = $(CONFIG_INPUTS) flow/pins.tcl flow/scan_stitch.tcl flow/place_check.tcl flow/placed.tcl tools/cfm.mk
+CTS_INPUTS = $(CONFIG_INPUTS) flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/shift_hold.tcl $(FUNC_SDC) \
   $(FLOW_ONLY_SDC) $(SHIFT_SDC) tools/cfm.mk
-ROUTE_INPUTS = flow/config.mk flow/clock_eco.tcl $(SHIFT_SDC) tools/cfm.mk
-FINAL_INPUTS = flow/config.mk flow/final_rc.tcl tools/cfm.mk
+ROUTE_INPUTS = $(CONFIG_INPUTS) flow/clock_eco.tcl $(SHIFT_SDC) tools/cfm.mk
+FINAL_INPUTS = $(CONFIG_INPUTS) flow/final_rc.tcl tools/cfm.mk
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 
 # $(call content_stamp,files,settings) rewrites the stamp only when the
-# content of the files or the settings change, so make goes by content.
+# content of the files or the settings change, so make goes by content. The
+# new stamp has the shell's process number in its name, because two make
+# runs side by side can check the same stamp.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@{ cd $(CFM_ROOT) && sha256sum $(1) && echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@{ cd $(CFM_ROOT) && sha256sum $(1) && echo '$(2)'; } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv $@.$$$$.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 .PHONY: synth floorplan place picture picture-routed early equivalence equivalence-routed power-sources floorplan-check floorplan-check-bad cts route final FORCE
 FORCE:
 
-# synthesis
+# synthesis; the compact layout takes the netlist of the patched copy,
+# which flow/eco1.mk synthesizes, and gets the flow's constraints beside it
 synth: $(SYNTH_DIR)/$(TOP).v
 
+ifeq ($(CFM_VARIANT),base)
 $(FLOW_STAMPS)/synth.sha: FORCE
 	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) $(FLOW_ONLY_SDC) $(SYNTH_TOOL_FILES),$(RTL_FILES) $(SYNTH_LIBS))
 
@@ -57,11 +92,15 @@ $(SYNTH_DIR)/$(TOP).v: $(FLOW_STAMPS)/synth.sha
 	@echo "synthesis of $(TOP) into $(SYNTH_DIR)"
 	@cd $(CFM_ROOT) && $(call synth_run,$(TOP),$(RTL_FILES),$(FUNC_SDC),$(SYNTH_DIR))
 	cd $(CFM_ROOT) && cat $(FUNC_SDC) $(FLOW_ONLY_SDC) > $(SYNTH_DIR)/$(TOP).sdc
+else
+$(SYNTH_DIR)/$(TOP).sdc: $(SYNTH_DIR)/$(TOP).v $(CFM_ROOT)/$(FUNC_SDC) $(CFM_ROOT)/$(FLOW_ONLY_SDC)
+	cd $(CFM_ROOT) && cat $(FUNC_SDC) $(FLOW_ONLY_SDC) > $@
+endif
 
 # floorplan, macros, taps, power grid and scan flops
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(TOP).v FORCE
+$(FLOW_STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).sdc FORCE
 	$(call content_stamp,$(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).sdc $(FLOORPLAN_INPUTS),$(FLOW_MAKE))
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
@@ -101,27 +140,32 @@ $(FLOW_STAMPS)/early.sha: $(FLOW_DIR)/placed.def FORCE
 
 $(FLOW_STAMPS)/early.pass: $(FLOW_STAMPS)/early.sha
 	rm -f $@
-	cd $(CFM_ROOT) && signoff run $(EARLY_CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/early
+	cd $(CFM_ROOT) && signoff run $(EARLY_CONFIG) --early $(FLOW_DIR)/placed.def --out $(EARLY_OUT)
 	cp $< $@
 
 # the placed netlist against the RTL
 equivalence: $(FLOW_STAMPS)/equivalence.pass
 
-$(FLOW_STAMPS)/equivalence.sha: $(FLOW_DIR)/placed.def FORCE
-	$(call content_stamp,$(FLOW_DIR)/placed.v $(RTL_FILES) $(EQUIVALENCE_TOOL_FILES),$(RTL_FILES))
+$(FLOW_STAMPS)/equivalence.sha: $(FLOW_DIR)/placed.def $(FLOW_RTL_COPY) FORCE
+	$(call content_stamp,$(FLOW_DIR)/placed.v $(FLOW_RTL) $(EQUIVALENCE_TOOL_FILES),$(FLOW_RTL))
 
 $(FLOW_STAMPS)/equivalence.pass: $(FLOW_STAMPS)/equivalence.sha
 	rm -f $@
 	@echo "equivalence of $(FLOW_DIR)/placed.v against the RTL, in $(EQUIV_DIR)"
-	@cd $(CFM_ROOT) && $(call equivalence_run,$(TOP),$(RTL_FILES),$(FLOW_DIR)/placed.v,$(SYNTH_DIR)/stages,$(EQUIV_DIR),scan_out)
+	@cd $(CFM_ROOT) && $(call equivalence_run,$(TOP),$(FLOW_RTL),$(FLOW_DIR)/placed.v,$(SYNTH_DIR)/stages,$(EQUIV_DIR),scan_out)
 	cp $< $@
 
 # the placed design against the floorplan and scan targets
-FLOORPLAN_CHECK = python3 $(CFM_ROOT)/scripts/check_floorplan.py --config $(CFM_ROOT)/flow/config.mk \
+FLOORPLAN_CHECK = python3 $(CFM_ROOT)/scripts/check_floorplan.py --config $(CFM_ROOT)/$(FLOW_CONFIG) \
   --platform $(FLOW_HOME)/platforms/asap7
 
 floorplan-check: $(FLOW_DIR)/placed.def
 	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/placed.def --netlist $(SYNTH_DIR)/$(TOP).v --scan-netlist $(FLOW_DIR)/placed.v
+
+# the routed layout against the same targets
+.PHONY: floorplan-check-routed
+floorplan-check-routed: $(FINAL_GDS)
+	$(FLOORPLAN_CHECK) --def $(FINAL_DEF) --netlist $(SYNTH_DIR)/$(TOP).v --scan-netlist $(FLOW_RESULTS)/6_final.v
 
 # the check must reject a small floorplan that breaks its rules
 floorplan-check-bad:
@@ -176,13 +220,13 @@ $(FINAL_GDS): $(FLOW_STAMPS)/final.sha
 # the routed netlist against the RTL
 equivalence-routed: $(FLOW_STAMPS)/equivalence_routed.pass
 
-$(FLOW_STAMPS)/equivalence_routed.sha: $(FINAL_GDS) FORCE
-	$(call content_stamp,$(FLOW_RESULTS)/6_final.v $(RTL_FILES) $(EQUIVALENCE_TOOL_FILES),$(RTL_FILES))
+$(FLOW_STAMPS)/equivalence_routed.sha: $(FINAL_GDS) $(FLOW_RTL_COPY) FORCE
+	$(call content_stamp,$(FLOW_RESULTS)/6_final.v $(FLOW_RTL) $(EQUIVALENCE_TOOL_FILES),$(FLOW_RTL))
 
 $(FLOW_STAMPS)/equivalence_routed.pass: $(FLOW_STAMPS)/equivalence_routed.sha
 	rm -f $@
 	@echo "equivalence of $(FLOW_RESULTS)/6_final.v against the RTL, in $(EQUIV_DIR)_routed"
-	@cd $(CFM_ROOT) && $(call equivalence_run,$(TOP),$(RTL_FILES),$(FLOW_RESULTS)/6_final.v,$(SYNTH_DIR)/stages,$(EQUIV_DIR)_routed,scan_out)
+	@cd $(CFM_ROOT) && $(call equivalence_run,$(TOP),$(FLOW_RTL),$(FLOW_RESULTS)/6_final.v,$(SYNTH_DIR)/stages,$(EQUIV_DIR)_routed,scan_out)
 	cp $< $@
 
 # supply feed points for sign-off's drop analysis, regenerated by hand when

@@ -94,9 +94,14 @@ set slot_master [[lindex $slots 0] getMaster]
 set slot_width [microns [$slot_master getWidth]]
 set slot_height [microns [$slot_master getHeight]]
 
-# the first bank channel starts past the register-file pin rows
+# the first bank channel starts past the register-file pin rows; where
+# CFM_BANK_ABUT is 1, adjacent banks of a row stand back to back, since the
+# backs of their macros carry no signal pins, and the two halos between them
+# are given back
+set abut [expr {[info exists ::env(CFM_BANK_ABUT)] && $::env(CFM_BANK_ABUT) eq "1"}]
+set reclaimed [expr {$abut ? 2 * $halo : 0}]
 set bank_left [expr {$core_left + $regfile_width + $halo + $channel_rows}]
-set bank_pitch [expr {2 * $slot_width + 4 * $halo + $channel_rows}]
+set bank_pitch [expr {2 * $slot_width + 4 * $halo + $channel_rows - $reclaimed}]
 set north_y [expr {$core_top - $slot_height}]
 set south_y $core_bottom
 set position 0
@@ -119,7 +124,7 @@ set fifo [lindex [macros_of fakeram7_2048x39] 0]
 set fifo_master [$fifo getMaster]
 set fifo_width [microns [$fifo_master getWidth]]
 set fifo_height [microns [$fifo_master getHeight]]
-set fifo_x [expr {$bank_left + 4 * $bank_pitch + $halo}]
+set fifo_x [expr {$bank_left + 4 * $bank_pitch + $halo + $reclaimed}]
 set fifo_y [expr {$core_bottom + floor(($core_top - $core_bottom - $fifo_height) / 2 / 0.27) * 0.27}]
 set splice_width [expr {$core_right - $fifo_x - $fifo_width - $halo}]
 if {$splice_width < $::env(CFM_MIN_ROW_WIDTH)} {

@@ -33,6 +33,11 @@ def read_text(path):
 def read_config(path):
     settings = {}
     for line in read_text(path).splitlines():
+        # a variant's settings include the base file beside them, then override it
+        included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            settings.update(read_config(Path(path).parent / included.group(1)))
+            continue
         found = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if found:
             settings[found.group(1)] = found.group(2)

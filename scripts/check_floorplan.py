@@ -43,6 +43,11 @@ class Check:
 def read_config(path):
     settings = {}
     for line in Path(path).read_text().splitlines():
+        # a variant's settings include the base file beside them, then override it
+        included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            settings.update(read_config(Path(path).parent / included.group(1)))
+            continue
         found = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if found:
             settings[found.group(1)] = found.group(2)

@@ -35,6 +35,8 @@ def main():
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, default=50.0, help="feed points along each strap, um")
     parser.add_argument("--first", type=float, default=20.0, help="first feed point from the strap's end, um")
+    parser.add_argument("--centred", action="store_true",
+                        help="as many rows as the strap holds at the pitch, centred on it, in place of --first")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
@@ -42,7 +44,8 @@ def main():
     straps = read_pins(args.def_file, args.nets)
     lines = [
         "# supply feed points, one a bump site on every top-layer strap of the block pins;",
-        f"# written by scripts/power_sources.py from the routed DEF, {args.pitch:g} um apart along each strap",
+        f"# written by scripts/power_sources.py from the routed DEF, {args.pitch:g} um apart along each strap"
+        + (", the rows centred on the die" if args.centred else ""),
         "[power]",
     ]
     for net in args.nets:
@@ -51,8 +54,14 @@ def main():
             if layer != args.layer or (y1 - y0) < 4 * (x1 - x0):
                 continue
             x = round((x0 + x1) / 2, 3)
-            y = y0 + args.first
-            while y <= y1 - args.first / 2:
+            if args.centred:
+                rows = int((y1 - y0) // args.pitch) + 1
+                y = round(y0 + ((y1 - y0) - (rows - 1) * args.pitch) / 2, 3)
+                last = y + (rows - 1) * args.pitch + 1e-6
+            else:
+                y = y0 + args.first
+                last = y1 - args.first / 2
+            while y <= last:
                 points.append(f'["{layer}", {x:.3f}, {y:.3f}]')
                 y += args.pitch
         if not points:
