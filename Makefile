@@ -13,6 +13,7 @@ include flow/scan_checks.mk
 -include flow/checks.mk
 -include model/model.mk
 -include flow/eco1.mk
+-include flow/compact.mk
 
 .PHONY: all ci function early-check signoff clean
 
@@ -28,55 +29,90 @@ ci:
 clean:
 	rm -rf $(BUILD)/*
 
-# full sign-off: release 1.0 from the flow to GDS, the sign-off command in
-# every group and the project's own checks, then the release 1.1 ECO on that
-# layout with its own sign-off and the same own checks; every part runs, any
-# failure fails the target, and own_checks.txt gives each part's wall time
-SIGNOFF_OWN_CHECKS = equivalence-routed scan-chains scan-shift clock-check cell-check four-state
-
-# The sign-off command reads the layout of FLOW_DIR, so that a flow run in
-# another folder can be signed off beside the main one. One sign-off runs at
-# a time, since each takes about 9 GB at 4 jobs.
+# full sign-off of three levels: release 1.0 from the flow to GDS, the
+# release 1.1 ECO on that layout and the compact derivative, release 2.0,
+# each with the sign-off command and every own check. Each part is a make
+# target of its own, so that a layout or an own check runs beside a sign-off
+# run; the sign-off runs follow one another, since two of them side by side
+# were not measured to fit. Any failure fails the target, and parts.tsv gives
+# each part's result, wall time and peak memory.
 SIGNOFF_DIR ?= $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
-SIGNOFF_VARS = -D routed=$(FLOW_RESULTS) -D synthesized=$(SYNTH_DIR)
-ECO1_SIGNOFF_VARS = -D routed=$(ECO1_RESULTS) -D synthesized=$(ECO1_SYNTH) -D start=$(ECO1_START)
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_PARTS = $(SIGNOFF_DIR)/parts
+SIGNOFF_TABLE = $(SIGNOFF_DIR)/parts.tsv
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv,
 # which is then committed, after a change that moves them
 SIGNOFF_RECORD ?=
+RUN_PART = python3 $(CFM_ROOT)/scripts/run_part.py --record $(SIGNOFF_TABLE)
+# the timing sessions of a clock check run side by side
+OWN_CHECK_JOBS = 3
 
-# $(call signoff_part,folder,configuration,variables,own checks) appends to
-# the shell's status; the run goes to FOLDER/cfm_top, where the hand-off
-# finds it, and the checks' logs and own_checks.txt beside it
-define signoff_part
-	mkdir -p $(1); rm -f $(1)/own_checks.txt; \
-	start=$$(date +%s); \
-	signoff run $(2) -j $(SIGNOFF_JOBS) $(3) $(SIGNOFF_RECORD) --out $(1)/$(TOP) > $(1)/$(TOP).log 2>&1; \
-	code=$$?; echo "$(2): $$(tail -n 1 $(1)/$(TOP).log)"; \
-	if [ $$code -ne 0 ]; then status=1; fi; \
-	echo "signoff run: exit $$code, $$(( ($$(date +%s) - start) / 60 )) min" >> $(1)/own_checks.txt; \
-	for check in $(4); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$check FLOW_DIR=$(FLOW_DIR) > $(1)/$$check.log 2>&1; then \
-	    result=pass; \
-	  else \
-	    result="FAIL, see $(1)/$$check.log"; status=1; \
-	  fi; \
-	  echo "$$check: $$result, $$(( ($$(date +%s) - start) / 60 )) min" | tee -a $(1)/own_checks.txt; \
-	done;
+# levels: results folder, configuration, variables, layout target, own checks
+SIGNOFF_LEVELS = base compact eco1
+SIGNOFF_OWN_CHECKS = equivalence-routed scan-chains scan-shift clock-check cell-check floorplan-check-routed four-state
+
+base_FOLDER = $(SIGNOFF_DIR)
+base_CONFIG = $(SIGNOFF_CONFIG)
+base_VARS = -D routed=$(FLOW_RESULTS) -D synthesized=$(SYNTH_DIR)
+base_LAYOUT = final
+base_CHECKS = $(SIGNOFF_OWN_CHECKS)
+
+compact_FOLDER = $(SIGNOFF_DIR)/compact
+compact_CONFIG = signoff/cfm_top_compact.toml
+compact_VARS = -D routed=$(COMPACT_RESULTS) -D synthesized=$(ECO1_SYNTH)
+compact_LAYOUT = compact-final
+compact_CHECKS = $(COMPACT_OWN_CHECKS)
+compact_AFTER = base
+
+eco1_FOLDER = $(SIGNOFF_DIR)/eco1
+eco1_CONFIG = signoff/cfm_top_eco1.toml
+eco1_VARS = -D routed=$(ECO1_RESULTS) -D synthesized=$(ECO1_SYNTH) -D start=$(ECO1_START)
+eco1_LAYOUT = eco1-final
+eco1_LAYOUT_NEEDS = base
+eco1_CHECKS = $(ECO1_OWN_CHECKS)
+eco1_AFTER = compact
+
+# $(call signoff_level,level) writes the rules of one level's parts; a part
+# that needs another records a failure without running when that one failed
+define signoff_level
+$(SIGNOFF_PARTS)/$(1)-layout: $(SIGNOFF_PARTS)/synthesis $(if $($(1)_LAYOUT_NEEDS),$(SIGNOFF_PARTS)/$($(1)_LAYOUT_NEEDS)-layout)
+	@mkdir -p $($(1)_FOLDER)
+	@$(RUN_PART) --name $(1)-layout --log $($(1)_FOLDER)/$(1)-layout.log --status $$@ \
+	  --needs $$^ -- $(MAKE) --no-print-directory $($(1)_LAYOUT)
+
+$(SIGNOFF_PARTS)/$(1)-signoff: $(SIGNOFF_PARTS)/$(1)-layout | $(if $($(1)_AFTER),$(SIGNOFF_PARTS)/$($(1)_AFTER)-signoff)
+	@$(RUN_PART) --name $(1)-signoff --log $($(1)_FOLDER)/$(TOP).log --status $$@ --needs $$< -- \
+	  signoff run $($(1)_CONFIG) -j $(SIGNOFF_JOBS) $($(1)_VARS) $(SIGNOFF_RECORD) --out $($(1)_FOLDER)/$(TOP)
+
+$(foreach check,$($(1)_CHECKS),$(SIGNOFF_PARTS)/$(1)-check-$(check)): $(SIGNOFF_PARTS)/$(1)-check-%: $(SIGNOFF_PARTS)/$(1)-layout
+	@$(RUN_PART) --name $$(if $$(filter $(1)-%,$$*),$$*,$(1)-$$*) --log $($(1)_FOLDER)/$$*.log --status $$@ --needs $$< -- \
+	  $(MAKE) --no-print-directory -j $(OWN_CHECK_JOBS) $$*
+
+SIGNOFF_PART_FILES += $(SIGNOFF_PARTS)/$(1)-signoff $(foreach check,$($(1)_CHECKS),$(SIGNOFF_PARTS)/$(1)-check-$(check))
 endef
 
-signoff: final
-	@status=0; \
-	$(call signoff_part,$(SIGNOFF_DIR),$(SIGNOFF_CONFIG),$(SIGNOFF_VARS),$(SIGNOFF_OWN_CHECKS)) \
-	start=$$(date +%s); \
-	if $(MAKE) --no-print-directory eco1-final > $(SIGNOFF_DIR)/eco1-final.log 2>&1; then \
-	  echo "release 1.1 layout: built, $$(( ($$(date +%s) - start) / 60 )) min" | tee -a $(SIGNOFF_DIR)/own_checks.txt; \
-	  $(call signoff_part,$(SIGNOFF_DIR)/eco1,signoff/cfm_top_eco1.toml,$(ECO1_SIGNOFF_VARS),$(ECO1_OWN_CHECKS)) \
-	else \
-	  echo "release 1.1 layout: FAIL, see $(SIGNOFF_DIR)/eco1-final.log" | tee -a $(SIGNOFF_DIR)/own_checks.txt; status=1; \
-	fi; \
-	exit $$status
+$(SIGNOFF_PARTS)/synthesis:
+	@mkdir -p $(SIGNOFF_PARTS)
+	@$(RUN_PART) --name synthesis --log $(SIGNOFF_DIR)/synthesis.log --status $@ -- \
+	  $(MAKE) --no-print-directory synth compact-synth
+
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
+
+.PHONY: signoff-parts
+signoff-parts: $(SIGNOFF_PART_FILES)
+
+signoff:
+	@rm -rf $(SIGNOFF_PARTS) $(SIGNOFF_TABLE)
+	@mkdir -p $(SIGNOFF_PARTS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-parts; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) min" | tee -a $(SIGNOFF_TABLE); \
+	for level in $(SIGNOFF_LEVELS); do tail -n 1 $(SIGNOFF_DIR)/$$([ $$level = base ] || echo $$level/)$(TOP).log 2>/dev/null; done; \
+	status=0; for part in $(notdir $(SIGNOFF_PARTS)/synthesis $(SIGNOFF_PART_FILES)); do \
+	  if ! grep -q "^pass" $(SIGNOFF_PARTS)/$$part 2>/dev/null; then echo "make signoff: $$part did not pass"; status=1; fi; \
+	done; \
+	grep FAIL $(SIGNOFF_TABLE); exit $$status
 
 # four-state simulation: no control output unknown after reset
 FOUR_STATE_DESIGN = rtl/cfm_pkg.sv $(filter-out rtl/cfm_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
