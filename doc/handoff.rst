@@ -248,9 +248,15 @@ What changes at the boundary:
   under 0.5 ps on core_clk. At func SS it moves by up to 8.8 ps on core_clk
   (m_axis_tuser setup, 240.5 ps in release 1.0 and 231.7 ps in 1.1), and on
   the APB buses by up to 158.9 ps (apb_pslverr setup, 5,723.2 and 5,564.3 ps
-  of the 10 ns period). The ECO's cones start at the APB inputs, among
-  other leaves. The causes of the single moves were not analysed. Every
-  budget is still met, with the slacks of ``reports/port_budgets.txt``.
+  of the 10 ns period). The m_axis_tuser path is unchanged, and its budget
+  is now measured from a reference register behind the clock gate of bank 4,
+  which shares less of the clock tree with the launching register and so
+  gets 8.0 ps less reconvergence credit. apb_pslverr and apb_pready start
+  at u_clock_reset.apb_rst_pipe, whose output net the ECO extends from 1.8
+  to 175.4 um to a new gate of its cones, and that adds 153.5 ps to the
+  apb_pslverr path (run record of the release 1.1 ECO, section Port slacks
+  of release 1.1 against release 1.0). Every budget is still met, with the
+  slacks of ``reports/port_budgets.txt``.
 - The largest cell_rise of a rising-edge arc in the func models is 1,043.4
   ps at SS, 926.1 at TT and 862.3 at FF in both releases.
 - The clock insertion delay is unchanged within 0.1 ps (latest core_clk

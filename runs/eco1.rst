@@ -223,6 +223,95 @@ report marks the run as a release. It overlapped the own checks of the ECO
 layout, a CI run and a first build of the two hand-offs, but no other
 sign-off run.
 
+Port slacks of release 1.1 against release 1.0
+----------------------------------------------
+
+The port tables of the two hand-offs built on the clone of run release-1.1
+(Hand-off views, section Release 1.1) show two large moves at func SS. The
+worst m_axis_tuser setup slack falls from 240.5 to 231.7 ps, and apb_pslverr
+from 5,723.2 to 5,564.3 ps. Those tables come from the router's timing session
+of the committed constraints on each final layout, with the sign-off run's SS
+extraction. The sign-off runs of run release-1.1 time the same ports with their
+own timer and give 258.0 and 257.9 ps for m_axis_tuser[1], and 5,720.5 and
+5,569.9 ps for apb_pslverr. The sign-off reports print neither path, so both
+were timed again in OpenSTA 3.1 with each run's netlist, SS parasitics,
+libraries and effective constraints. That session gave the sign-off slacks to
+0.001 ps, and its stage delays are quoted below.
+
+Every port budget is set against the register clock pin nearest the mean clock
+arrival. The output delays (470 ps and 4,000 ps) and the 30 ps uncertainty are
+the same in both releases, but the reference register is not. The ECO leaves
+the clock tree as it was: the same 983 clock buffers, no clock net routed
+again, and no clock net whose capacitance changed by more than 0.54 fF. The
+new wires still shift register arrivals by tenths of a ps (apb_clk at
+u_clock_reset.apb_rst_pipe from 95.06 to 95.34 ps), and that is enough for both
+timers to pick another reference. The pick was not traced register by
+register.
+
+The worst m_axis_tuser path starts at u_splice.out_data[1] in both releases:
+
+============================================ =================== ====================
+Stage (ps)                                   release 1.0         release 1.1
+============================================ =================== ====================
+core_clk at u_splice.out_data[1]/CLK         327.6               327.6
+CLK to m_axis_tuser[1] (3 cells, same nets)  184.8               184.8
+reference register (router)                  g_bank[3].u_bank    g_bank[4].u_bank
+                                             .held_update[78]    .entry_value[3][114]
+early clock at the reference (router)        283.4               282.5
+reconvergence credit (router)                26.7                18.7
+setup slack (router)                         240.5               231.7
+setup slack (sign-off)                       258.0               257.9
+============================================ =================== ====================
+
+The cells and data nets of this path are unchanged, with their wiring and
+parasitics, and its launch clock moved by 0.05 ps. The whole move is in the
+reference. The release 1.0 reference shares the clock tree with the launching
+register down to clkbuf_3_3_0__022873_. The release 1.1 reference sits behind
+the clock gate of bank 4 and shares it only down to clkbuf_0__022873_. The
+router's timer credits the common part of the two clock paths, so the credit
+falls by 8.0 ps, and the early clock at the new reference is 0.9 ps earlier.
+The sign-off timer takes the late arrival at the reference pin with no credit,
+and there the slack moves by 0.1 ps.
+
+The apb_pslverr path starts at u_clock_reset.apb_rst_pipe in both releases:
+
+============================================ =================== ====================
+Stage (ps)                                   release 1.0         release 1.1
+============================================ =================== ====================
+apb_clk at u_clock_reset.apb_rst_pipe/CLK    95.1                95.3
+CLK to QN, load on net _020503_              62.5 (1.1 fF)       176.3 (22.8 fF)
+wire and _138091_ (NOR2xp33)                 19.5                53.7
+rebuffer5270, _158119_, output614, wires     167.6               170.1
+data arrival at apb_pslverr                  344.6               495.4
+reference register (router)                  u_clock_reset       u_cdc
+                                             .apb_rst_pipe       .apb_snapshot[33]
+early clock at the reference (router)        79.6                79.8
+reconvergence credit (router)                14.9                9.2
+setup slack (router)                         5,723.2             5,564.3
+setup slack (sign-off)                       5,720.5             5,569.9
+============================================ =================== ====================
+
+The ECO connects its new NOR2 eco1_cell_111, which combines the QN of
+apb_rst_pipe with scan_mode for the new cones, to that QN (net _020503_). The
+cell is placed at (19.8, 57.5) um, 157 um south of the register at (1.8, 214.9)
+um, and the net was routed again from 1.8 um on M2 and M3 to 175.4 um, mostly
+on M7. Its extracted capacitance rose from 0.18 to 20.96 fF and its resistance
+from 144 to 2,668 ohm. The register's clock-to-QN delay grows by 113.8 ps, and
+the 293 ps slew at QN slows the wire and _138091_ by 34.1 ps. The cells after
+it change by 2.6 ps in all, partly because the worst edge turns from a falling
+to a rising QN. With the launch clock 0.3 ps later, the data arrive 150.8 ps
+later in the OpenSTA session and 153.5 ps later in the router's (taken from its
+slack, clock delay and credit). The router's reference moves from the launching
+register itself, with the full credit of 14.9 ps, to u_cdc.apb_snapshot[33] on
+another leaf of the APB tree, for 5.6 ps less credit and 0.2 ps later early
+clock. apb_pready starts at the same register and moves with it (5,723.7 to
+5,566.2 ps).
+
+Every budget is still met. Note that the slew at eco1_cell_111/A is the worst
+of release 1.1 at func SS, 301.0 ps against the 320 ps limit. The router's
+figures were read from its port tables and not timed again, and the moves at
+TT and FF were not analysed.
+
 Mutant 22 of the patched copy
 -----------------------------
 
