@@ -146,6 +146,26 @@ foreach root $roots {
   }
 }
 
+# No domain's stretch of the order ends on the first stage of a
+# synchronizer, because the lockup latch after it would be a second load of
+# that stage; the stage trades places with the nearest flop before it.
+for {set index 0} {$index < [llength $order] - 1} {incr index} {
+  set root [dict get $root_of [lindex $order $index]]
+  if {$root eq [dict get $root_of [lindex $order [expr {$index + 1}]]]} {
+    continue
+  }
+  set swap $index
+  while {$swap > 0 && [cfm_is_first_stage [lindex $order $swap]]
+         && [dict get $root_of [lindex $order [expr {$swap - 1}]]] eq $root} {
+    incr swap -1
+  }
+  if {$swap != $index} {
+    set stage [lindex $order $index]
+    lset order $index [lindex $order $swap]
+    lset order $swap $stage
+  }
+}
+
 # consecutive cuts of near-equal length
 set chains {}
 set start 0
