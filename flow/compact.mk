@@ -53,3 +53,48 @@ compact-power-sources:
 	$(COMPACT_MAKE) final
 	python3 $(CFM_ROOT)/scripts/power_sources.py --centred --def $(COMPACT_RESULTS)/6_final.def \
 	  -o $(CFM_ROOT)/signoff/cfm_top_compact.power.toml
+
+# release 2.0 views from the compact layout and its sign-off run, in a
+# folder of their own; make handoff builds them after the other releases
+COMPACT_HANDOFF ?= 1
+COMPACT_HANDOFF_DIR = $(CFM_ROOT)/build/handoff_2_0
+COMPACT_HANDOFF_VARS = ECO1_HANDOFF=0 COMPACT_HANDOFF=0 CFM_VARIANT=compact HANDOFF_DIR=$(COMPACT_HANDOFF_DIR) \
+  SIGNOFF_DIR=$(SIGNOFF_DIR)/compact HANDOFF_ARRIVALS=$(COMPACT_CLOCKS)/arrivals \
+  HANDOFF_CELL_CHECK=$(abspath $(SIGNOFF_DIR))/compact/compact-cell-check.log \
+  HANDOFF_SCHEDULE=$(COMPACT_SCHEDULE) HANDOFF_POWER=$(CFM_ROOT)/signoff/cfm_top_compact.power.toml
+ifeq ($(COMPACT_HANDOFF),1)
+handoff: handoff-compact
+endif
+
+.PHONY: handoff-compact handoff-bad-compact compact-integration-figures
+
+handoff-compact:
+	$(MAKE) --no-print-directory handoff $(COMPACT_HANDOFF_VARS)
+
+# the bad inputs of the hand-off, on the release 2.0 views
+handoff-bad-compact:
+	$(MAKE) --no-print-directory handoff-bad $(COMPACT_HANDOFF_VARS)
+
+# layout figures of the integration notes for release 2.0
+compact-integration-figures:
+	$(MAKE) --no-print-directory integration-figures $(COMPACT_HANDOFF_VARS) \
+	  INTEGRATION_FIGURES=$(CFM_ROOT)/doc/integration_figures_2_0.rst INTEGRATION_FIGURES_TARGET=compact-integration-figures \
+	  HANDOFF_SCAN_LOG=$(abspath $(SIGNOFF_DIR))/compact/compact-scan-shift.log
+
+# static IR drop of a placed layout, judged before routing; DROP_POWER is the
+# power table of the layout's netlist and has no default
+DROP_MACRO_MW ?= fakeram_256x128 3 fakeram7_2048x39 2 fakeregfile_128x64 1
+DROP_OUT ?= $(CFM_ROOT)/build/drop_estimate
+
+.PHONY: drop-estimate compact-drop-estimate
+
+drop-estimate:
+	$(foreach name,DROP_DEF DROP_POWER DROP_SOURCES,$(if $($(name)),,$(error drop-estimate: $(name) is not set)))
+	mkdir -p $(DROP_OUT)
+	set -o pipefail; FLOW_HOME=$(FLOW_HOME) DROP_DEF=$(DROP_DEF) DROP_POWER=$(DROP_POWER) DROP_SOURCES=$(DROP_SOURCES) \
+	  DROP_OUT=$(DROP_OUT) DROP_MACRO_MW='$(DROP_MACRO_MW)' \
+	  openroad -no_splash -threads 4 -exit $(CFM_ROOT)/flow/drop_estimate.tcl 2>&1 | tee $(DROP_OUT)/drop_estimate.log
+
+compact-drop-estimate:
+	$(MAKE) --no-print-directory drop-estimate DROP_DEF=$(COMPACT_DIR)/placed.def \
+	  DROP_SOURCES=$(CFM_ROOT)/signoff/cfm_top_compact.power.toml DROP_OUT=$(COMPACT_DIR)/drop_estimate

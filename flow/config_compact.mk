@@ -13,10 +13,5 @@ export CFM_CORE_HEIGHT = 218.430
 # adjacent banks of a row stand back to back
 export CFM_BANK_ABUT = 1
 
-# power grid below M9: M8 straps at their largest width, for the denser
-# current; M9 and its feed points stay. M5 at half the pitch left router
-# violations at the register-file pins.
-export CFM_PDN_M8 = 2.0 1.6 10.8 4.0
-
 # placement
 export PLACE_DENSITY = 0.68

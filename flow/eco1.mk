@@ -150,7 +150,7 @@ handoff: handoff-eco1
 endif
 
 handoff-eco1:
-	$(MAKE) --no-print-directory handoff ECO1_HANDOFF=0 HANDOFF_DIR=$(ECO1_HANDOFF_DIR) \
+	$(MAKE) --no-print-directory handoff ECO1_HANDOFF=0 COMPACT_HANDOFF=0 HANDOFF_DIR=$(ECO1_HANDOFF_DIR) \
 	  HANDOFF_FROM=$(ECO1_RESULTS)/6_final SIGNOFF_DIR=$(SIGNOFF_DIR)/eco1 HANDOFF_ARRIVALS=$(ECO1_CLOCKS)/arrivals \
 	  HANDOFF_CELL_CHECK=$(abspath $(SIGNOFF_DIR))/eco1/eco1-cell-check.log \
 	  HANDOFF_SCHEDULE=$(ECO1_SCHEDULE)
@@ -159,7 +159,7 @@ handoff-eco1:
 # layout, its sign-off run and the release 1.1 hand-off
 .PHONY: eco1-integration-figures
 eco1-integration-figures:
-	$(MAKE) --no-print-directory integration-figures ECO1_HANDOFF=0 HANDOFF_DIR=$(ECO1_HANDOFF_DIR) \
+	$(MAKE) --no-print-directory integration-figures ECO1_HANDOFF=0 COMPACT_HANDOFF=0 HANDOFF_DIR=$(ECO1_HANDOFF_DIR) \
 	  HANDOFF_FROM=$(ECO1_RESULTS)/6_final SIGNOFF_DIR=$(SIGNOFF_DIR)/eco1 HANDOFF_ARRIVALS=$(ECO1_CLOCKS)/arrivals \
 	  HANDOFF_CELL_CHECK=$(abspath $(SIGNOFF_DIR))/eco1/eco1-cell-check.log \
 	  HANDOFF_SCHEDULE=$(ECO1_SCHEDULE) INTEGRATION_FIGURES=$(CFM_ROOT)/doc/integration_figures_1_1.rst \

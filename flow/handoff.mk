@@ -13,6 +13,8 @@ HANDOFF_SIGNOFF = $(abspath $(SIGNOFF_DIR))
 HANDOFF_ARRIVALS ?= $(CFM_ROOT)/build/clock_checks/arrivals
 # the log of the cell-share check on the same layout
 HANDOFF_CELL_CHECK ?= $(HANDOFF_SIGNOFF)/cell-check.log
+# the feed points of the level's drop analysis
+HANDOFF_POWER ?= $(CFM_ROOT)/signoff/$(TOP).power.toml
 # HANDOFF_OTHER_CONSTRAINTS=1 lets the manifest list committed constraints
 # that differ from those of the sign-off run, where it would otherwise fail
 HANDOFF_OTHER_CONSTRAINTS ?= 0
@@ -58,7 +60,7 @@ HANDOFF_INPUTS = $(HANDOFF_FROM).gds $(HANDOFF_FROM).def $(HANDOFF_FROM).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_FROM)/$(corner).spef) \
   $(HANDOFF_SIGNOFF)/$(TOP)/report.json $(HANDOFF_CELL_CHECK) \
   $(foreach case,$(HANDOFF_CASES),$(HANDOFF_ARRIVALS)/$(case).tsv) \
-  $(CFM_ROOT)/$(FUNC_SDC) $(CFM_ROOT)/$(SHIFT_SDC) $(CFM_ROOT)/signoff/$(TOP).power.toml
+  $(CFM_ROOT)/$(FUNC_SDC) $(CFM_ROOT)/$(SHIFT_SDC) $(HANDOFF_POWER)
 
 .PHONY: handoff handoff-bad integration-figures
 
@@ -208,9 +210,9 @@ $(HANDOFF_REPORTS)/clocks.txt: $(HANDOFF_WORK)/inputs.sha $(CFM_ROOT)/scripts/ha
 	$(HANDOFF_REPORT) clocks --arrivals $(HANDOFF_ARRIVAL_TABLES) --def $(HANDOFF_FROM).def -o $@ > /dev/null
 
 $(HANDOFF_REPORTS)/ir_summary.txt: $(HANDOFF_WORK)/inputs.sha $(CFM_ROOT)/scripts/handoff_reports.py
-	$(HANDOFF_REPORT) ir --signoff $(HANDOFF_SIGNOFF) --power $(CFM_ROOT)/signoff/$(TOP).power.toml \
+	$(HANDOFF_REPORT) ir --signoff $(HANDOFF_SIGNOFF) --power $(HANDOFF_POWER) \
 	  --out-dir $(dir $@) > /dev/null
-	cp $(CFM_ROOT)/signoff/$(TOP).power.toml $(dir $@)ir_feed_points.toml
+	cp $(HANDOFF_POWER) $(dir $@)ir_feed_points.toml
 
 $(HANDOFF_REPORTS)/hold_buffers.txt: $(HANDOFF_WORK)/inputs.sha $(CFM_ROOT)/scripts/handoff_reports.py
 	@mkdir -p $(dir $@)
@@ -235,7 +237,7 @@ integration-figures: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/$(TOP)_$(cas
 	PYTHONDONTWRITEBYTECODE=1 python3 $(CFM_ROOT)/scripts/handoff_figures.py --root $(CFM_ROOT) \
 	  --arrivals $(HANDOFF_ARRIVAL_TABLES) --def $(HANDOFF_FROM).def \
 	  --ports $(foreach case,$(HANDOFF_CASES),$(HANDOFF_REPORTS)/ports_$(case).tsv) \
-	  --signoff $(HANDOFF_SIGNOFF) --power $(CFM_ROOT)/signoff/$(TOP).power.toml --target $(INTEGRATION_FIGURES_TARGET) \
+	  --signoff $(HANDOFF_SIGNOFF) --power $(HANDOFF_POWER) --target $(INTEGRATION_FIGURES_TARGET) \
 	  --scan-log $(HANDOFF_SCAN_LOG) -o $(INTEGRATION_FIGURES).new
 	mv $(INTEGRATION_FIGURES).new $(INTEGRATION_FIGURES)
 
@@ -324,7 +326,7 @@ handoff-bad: handoff
 	$(call handoff_must_fail,PYTHONDONTWRITEBYTECODE=1 python3 $(CFM_ROOT)/scripts/handoff_figures.py --root $(CFM_ROOT) \
 	  --arrivals $(HANDOFF_ARRIVAL_TABLES) --def $(HANDOFF_FROM).def \
 	  --ports $(foreach case,$(HANDOFF_CASES),$(HANDOFF_REPORTS)/ports_$(case).tsv) \
-	  --signoff $(HANDOFF_BAD)/signoff --power $(CFM_ROOT)/signoff/$(TOP).power.toml -o $(HANDOFF_BAD)/f.rst,figures,\
+	  --signoff $(HANDOFF_BAD)/signoff --power $(HANDOFF_POWER) -o $(HANDOFF_BAD)/f.rst,figures,\
 	  'own_checks.txt')
 	$(call handoff_must_fail,$(MAKE) --no-print-directory $(HANDOFF_BAD)/out/$(TOP).spef \
 	  SIGNOFF_DIR=$(HANDOFF_BAD)/signoff HANDOFF_DIR=$(HANDOFF_BAD)/out,spef_corners,'differ from those of SS')
