@@ -89,7 +89,7 @@ $(foreach check,$($(1)_CHECKS),$(SIGNOFF_PARTS)/$(1)-check-$(check)): $(SIGNOFF_
 	@$(RUN_PART) --name $$(if $$(filter $(1)-%,$$*),$$*,$(1)-$$*) --log $($(1)_FOLDER)/$$*.log --status $$@ --needs $$< -- \
 	  $(MAKE) --no-print-directory -j $(OWN_CHECK_JOBS) $$*
 
-SIGNOFF_PART_FILES += $(SIGNOFF_PARTS)/$(1)-signoff $(foreach check,$($(1)_CHECKS),$(SIGNOFF_PARTS)/$(1)-check-$(check))
+SIGNOFF_PART_FILES += $(SIGNOFF_PARTS)/$(1)-layout $(SIGNOFF_PARTS)/$(1)-signoff $(foreach check,$($(1)_CHECKS),$(SIGNOFF_PARTS)/$(1)-check-$(check))
 endef
 
 $(SIGNOFF_PARTS)/synthesis:
