@@ -34,8 +34,9 @@ clean:
 # each with the sign-off command and every own check. Each part is a make
 # target of its own, so that a layout or an own check runs beside a sign-off
 # run; the sign-off runs follow one another, since two of them side by side
-# were not measured to fit. Any failure fails the target, and parts.tsv gives
-# each part's result, wall time and peak memory.
+# were not measured to fit. Any failure fails the target, parts.tsv gives
+# each part's result, wall time and peak memory, and own_checks.txt in each
+# level's folder the results of its own checks.
 SIGNOFF_DIR ?= $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_PARALLEL ?= 3
@@ -86,7 +87,8 @@ $(SIGNOFF_PARTS)/$(1)-signoff: $(SIGNOFF_PARTS)/$(1)-layout | $(if $($(1)_AFTER)
 	  signoff run $($(1)_CONFIG) -j $(SIGNOFF_JOBS) $($(1)_VARS) $(SIGNOFF_RECORD) --out $($(1)_FOLDER)/$(TOP)
 
 $(foreach check,$($(1)_CHECKS),$(SIGNOFF_PARTS)/$(1)-check-$(check)): $(SIGNOFF_PARTS)/$(1)-check-%: $(SIGNOFF_PARTS)/$(1)-layout
-	@$(RUN_PART) --name $$(if $$(filter $(1)-%,$$*),$$*,$(1)-$$*) --log $($(1)_FOLDER)/$$*.log --status $$@ --needs $$< -- \
+	@$(RUN_PART) --name $$(if $$(filter $(1)-%,$$*),$$*,$(1)-$$*) --log $($(1)_FOLDER)/$$*.log --status $$@ --needs $$< \
+	  --summary $($(1)_FOLDER)/own_checks.txt --check $$* -- \
 	  $(MAKE) --no-print-directory -j $(OWN_CHECK_JOBS) $$*
 
 SIGNOFF_PART_FILES += $(SIGNOFF_PARTS)/$(1)-layout $(SIGNOFF_PARTS)/$(1)-signoff $(foreach check,$($(1)_CHECKS),$(SIGNOFF_PARTS)/$(1)-check-$(check))
@@ -103,7 +105,7 @@ $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
 signoff-parts: $(SIGNOFF_PART_FILES)
 
 signoff:
-	@rm -rf $(SIGNOFF_PARTS) $(SIGNOFF_TABLE)
+	@rm -rf $(SIGNOFF_PARTS) $(SIGNOFF_TABLE) $(foreach level,$(SIGNOFF_LEVELS),$($(level)_FOLDER)/own_checks.txt)
 	@mkdir -p $(SIGNOFF_PARTS)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-parts; \

@@ -36,6 +36,8 @@ def main():
     parser.add_argument("--status", required=True, help="file that gets pass or FAIL and the figures")
     parser.add_argument("--record", required=True, help="table to which one line is appended")
     parser.add_argument("--needs", nargs="*", default=[], help="status files of parts that must have passed")
+    parser.add_argument("--summary", help="the level's list of own checks, to which 'check: result' is appended")
+    parser.add_argument("--check", help="the check's name in that list, by default the part's")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
@@ -62,6 +64,9 @@ def main():
     Path(args.status).write_text(line.split("\t", 1)[1] + "\n")
     with open(args.record, "a") as record:
         record.write(line + "\n")
+    if args.summary:
+        with open(args.summary, "a") as summary:
+            summary.write(f"{args.check or args.name}: {result}, {minutes:.0f} min\n")
     print(line)
     return 0
 
