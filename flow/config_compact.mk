@@ -13,5 +13,10 @@ export CFM_CORE_HEIGHT = 218.430
 # adjacent banks of a row stand back to back
 export CFM_BANK_ABUT = 1
 
+# pins: the east and south edges keep release 1.0's order, which the pin
+# placer would otherwise choose afresh; the west edge keeps it by its spans
+export CFM_PIN_REFERENCE = $(CFM_FLOW)/pins_release_1_0.txt
+export CFM_PIN_REFERENCE_EDGES = east south
+
 # placement
 export PLACE_DENSITY = 0.68

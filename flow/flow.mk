@@ -55,10 +55,14 @@ ifneq ($(FLOW_VARIANT_VARS),)
 FLOW_MAKE += $(FLOW_VARIANT_VARS)
 endif
 
+# release 1.0's pins by edge and in order, which the compact layout keeps;
+# written by make pin-reference from release 1.0's final DEF
+PIN_REFERENCE = flow/pins_release_1_0.txt
+
 CONFIG_INPUTS = $(sort flow/config.mk $(FLOW_CONFIG))
 FLOORPLAN_INPUTS = $(CONFIG_INPUTS) flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl tools/cfm.mk
-PLACE_INPUTS = $(CONFIG_INPUTS) flow/pins.tcl flow/scan_stitch.tcl flow/place_check.tcl flow/placed.tcl tools/cfm.mk
+PLACE_INPUTS = $(CONFIG_INPUTS) $(if $(filter compact,$(CFM_VARIANT)),$(PIN_REFERENCE)) flow/pins.tcl flow/scan_stitch.tcl flow/place_check.tcl flow/placed.tcl tools/cfm.mk
 CTS_INPUTS = $(CONFIG_INPUTS) flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/shift_hold.tcl $(FUNC_SDC) \
   $(FLOW_ONLY_SDC) $(SHIFT_SDC) tools/cfm.mk
 ROUTE_INPUTS = $(CONFIG_INPUTS) flow/clock_eco.tcl $(SHIFT_SDC) tools/cfm.mk
@@ -158,21 +162,37 @@ $(FLOW_STAMPS)/equivalence.pass: $(FLOW_STAMPS)/equivalence.sha
 # the placed design against the floorplan and scan targets
 FLOORPLAN_CHECK = python3 $(CFM_ROOT)/scripts/check_floorplan.py --config $(CFM_ROOT)/$(FLOW_CONFIG) \
   --platform $(FLOW_HOME)/platforms/asap7
+FLOORPLAN_PIN_CHECK = --pin-reference $(CFM_ROOT)/$(PIN_REFERENCE)
 
 floorplan-check: $(FLOW_DIR)/placed.def
-	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/placed.def --netlist $(SYNTH_DIR)/$(TOP).v --scan-netlist $(FLOW_DIR)/placed.v
+	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/placed.def --netlist $(SYNTH_DIR)/$(TOP).v --scan-netlist $(FLOW_DIR)/placed.v \
+	  $(FLOORPLAN_PIN_CHECK)
 
 # the routed layout against the same targets
 .PHONY: floorplan-check-routed
 floorplan-check-routed: $(FINAL_GDS)
-	$(FLOORPLAN_CHECK) --def $(FINAL_DEF) --netlist $(SYNTH_DIR)/$(TOP).v --scan-netlist $(FLOW_RESULTS)/6_final.v
+	$(FLOORPLAN_CHECK) --def $(FINAL_DEF) --netlist $(SYNTH_DIR)/$(TOP).v --scan-netlist $(FLOW_RESULTS)/6_final.v \
+	  $(FLOORPLAN_PIN_CHECK)
 
-# the check must reject a small floorplan that breaks its rules
+# the check must reject a small floorplan that breaks its rules, and pins
+# that leave the order or the edges of a reference
 floorplan-check-bad:
 	@if $(FLOORPLAN_CHECK) --def $(CFM_ROOT)/tests/cases/bad_floorplan.def \
 	    --netlist $(CFM_ROOT)/tests/cases/bad_floorplan.v; then \
 	  echo "floorplan-check-bad: the bad floorplan passed" >&2; exit 1; \
 	else echo "floorplan-check-bad: the bad floorplan was rejected, as it must be"; fi
+	@$(FLOORPLAN_CHECK) --def $(CFM_ROOT)/tests/cases/bad_floorplan.def --netlist $(CFM_ROOT)/tests/cases/bad_floorplan.v \
+	  --pin-reference $(CFM_ROOT)/tests/cases/bad_floorplan_pins.txt > $(BUILD)/floorplan_check_bad_pins.txt; \
+	  for line in 'FAIL pin order on the east edge' 'FAIL pin core_clk is on the south edge, the reference has it'; do \
+	    grep -q "^$$line" $(BUILD)/floorplan_check_bad_pins.txt || \
+	      { echo "floorplan-check-bad: the pin reference case did not report: $$line" >&2; exit 1; }; \
+	  done; echo "floorplan-check-bad: the pins out of the reference's order and edges were rejected, as they must be"
+
+# the pin reference, written again by hand when release 1.0's pins change
+.PHONY: pin-reference
+pin-reference:
+	python3 $(CFM_ROOT)/scripts/pin_reference.py --def $(CFM_ROOT)/build/flow/orfs/results/asap7/$(TOP)/base/6_final.def \
+	  -o $(CFM_ROOT)/$(PIN_REFERENCE)
 
 # clock tree, from the placement after its timing repair
 cts: $(FLOW_RESULTS)/4_cts.odb

@@ -73,3 +73,64 @@ set clock_right [expr {$core_left + 2.0}]
 span bottom $core_left $clock_right [ports core_clk]
 span bottom $clock_right [expr {$first_slot_x - $halo}] [concat [ports scan_clk] [ports scan_mode] [ports scan_en] \
   [ports scan_in*] [ports scan_out*]]
+
+# Where CFM_PIN_REFERENCE names the pin list of another layout, the pins of
+# the edges in CFM_PIN_REFERENCE_EDGES keep that layout's order: a pin on the
+# south edge keeps its x, and one on the east or west edge its place along
+# the core's height, scaled to this core. place_pins leaves them as placed.
+if {[info exists ::env(CFM_PIN_REFERENCE)] && $::env(CFM_PIN_REFERENCE) ne ""} {
+  set margin $::env(CFM_CORE_MARGIN)
+  set core_height [expr {$core_top - $core_bottom}]
+  set reference [open $::env(CFM_PIN_REFERENCE)]
+  set placed 0
+  set last_track {}
+  while {[gets $reference line] >= 0} {
+    if {[string match "#*" $line] || $line eq ""} {
+      continue
+    }
+    if {[lindex $line 0] eq "die"} {
+      set reference_bottom [expr {[lindex $line 2] + $margin}]
+      set reference_height [expr {[lindex $line 4] - [lindex $line 2] - 2 * $margin}]
+      continue
+    }
+    if {[llength $line] != 5 || ![info exists reference_height]} {
+      utl::error FLW 932 "pins: cannot read '$line' in $::env(CFM_PIN_REFERENCE)"
+    }
+    lassign $line edge name layer x y
+    if {$edge ni $::env(CFM_PIN_REFERENCE_EDGES)} {
+      continue
+    }
+    if {[$block findBTerm $name] eq "NULL"} {
+      utl::error FLW 933 "pins: $name of $::env(CFM_PIN_REFERENCE) is no port"
+    }
+    set die [$block getDieArea]
+    if {$edge eq "south"} {
+      set location [list $x 0]
+    } elseif {$edge eq "north"} {
+      set location [list $x [ord::dbu_to_microns [$die yMax]]]
+    } else {
+      # The first track of the layer at or above the scaled place, and above
+      # the edge's previous pin, so that pins on two layers keep their order.
+      set y [expr {$core_bottom + ($y - $reference_bottom) * $core_height / $reference_height}]
+      set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridY]
+      set floor [ord::microns_to_dbu $y]
+      if {[dict exists $last_track $edge]} {
+        set floor [expr {max($floor, [dict get $last_track $edge] + 1)}]
+      }
+      set index [lsearch -sorted -integer -bisect $tracks $floor]
+      if {$index < 0 || [lindex $tracks $index] < $floor} {
+        incr index
+      }
+      if {$index >= [llength $tracks]} {
+        utl::error FLW 934 "pins: no $layer track left on the $edge edge for $name"
+      }
+      dict set last_track $edge [lindex $tracks $index]
+      set y [ord::dbu_to_microns [lindex $tracks $index]]
+      set location [list [expr {$edge eq "east" ? [ord::dbu_to_microns [$die xMax]] : 0}] $y]
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr placed
+  }
+  close $reference
+  utl::report "pins: $placed pins placed in the order of $::env(CFM_PIN_REFERENCE)"
+}

@@ -110,6 +110,18 @@ def read_def(path):
     return die, rows, components, pins, blockages
 
 
+def read_pin_reference(path):
+    edges = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#") or words[0] == "die":
+            continue
+        if len(words) != 5 or words[0] not in ("west", "east", "south", "north"):
+            raise SystemExit(f"floorplan check: {path}:{number}: cannot read '{line}'")
+        edges.setdefault(words[0], []).append(words[1])
+    return edges
+
+
 def netlist_area(path, sizes):
     area = 0.0
     for line in Path(path).read_text().splitlines():
@@ -148,10 +160,11 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--scan-netlist", help="the stitched netlist of the DEF, by default the .v file beside it")
+    parser.add_argument("--pin-reference", help="pin list of the layout whose edges and order the pins keep")
     args = parser.parse_args()
     scan_netlist = args.scan_netlist or str(Path(args.def_file).with_suffix(".v"))
 
-    for path in (args.def_file, args.netlist, args.config, scan_netlist):
+    for path in (args.def_file, args.netlist, args.config, scan_netlist) + ((args.pin_reference,) if args.pin_reference else ()):
         if not Path(path).is_file():
             print(f"floorplan check: cannot read {path}", file=sys.stderr)
             return 2
@@ -281,6 +294,28 @@ def main():
     for name in ("apb_clk", "apb_rst_n"):
         if apb_y and pins.get(name):
             check.expect(min(apb_y) - 2.0 <= pins[name][2] <= max(apb_y) + 2.0, f"{name} is not beside the APB pins")
+
+    # each edge's pins in the reference layout's order
+    if args.pin_reference:
+        reference = read_pin_reference(args.pin_reference)
+        check.expect(reference, f"{args.pin_reference} lists no pin")
+        listed = {name for names in reference.values() for name in names}
+        for name in sorted(set(sides) - listed):
+            check.expect(False, f"pin {name} is not in {args.pin_reference}")
+        for edge, names in sorted(reference.items()):
+            for name in names:
+                if check.expect(name in sides, f"pin {name} of {args.pin_reference} is not placed"):
+                    check.expect(sides[name] == edge, f"pin {name} is on the {sides[name]} edge, the reference has it "
+                                                      f"on the {edge} edge")
+            along = 2 if edge in ("west", "east") else 1
+            here = sorted((name for name in names if sides.get(name) == edge),
+                          key=lambda name: (pins[name][along], name))
+            order = [name for name in names if sides.get(name) == edge]
+            mismatch = next((index for index, (a, b) in enumerate(zip(here, order)) if a != b), None)
+            check.expect(mismatch is None, f"pin order on the {edge} edge differs from {args.pin_reference} at "
+                                           f"place {mismatch}: {here[mismatch] if mismatch is not None else ''} "
+                                           f"where the reference has {order[mismatch] if mismatch is not None else ''}")
+        print(f"pin order checked against {args.pin_reference}, {len(listed)} pins")
 
     # routing layers
     check.expect(settings.get("MIN_ROUTING_LAYER") == "M2" and settings.get("MAX_ROUTING_LAYER") == "M7",
