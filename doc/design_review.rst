@@ -124,6 +124,42 @@ as written and is fixed in the specification.
      - The opening fence carries the first and the last sequence skipped so far.
      - Bench fence checks.
 
+Review of the compact derivative
+--------------------------------
+
+These cases were found by reading the plan of the compact derivative against
+the requirements and release 1.0's figures, and are fixed in the
+specification's Compact derivative section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-19
+     - serious
+     - With release 1.0's rule for feed points (first row 20 um from the strap's end), the 220.6 um die holds four rows on 26 straps, 104 points a rail, and the drop scales to about 3.3% on VDD and 3.0% on VSS.
+     - Five rows centred on the die, 130 points a rail, at release 1.0's density of points; the grid below M9 stays release 1.0's, since M5 at half the pitch left router violations at the register-file pins and M8 at 2.0 um gained 11% of the estimated drop while its layout missed the clock aim.
+     - The compact feed-point file and the drop estimate of the placed layout (run record Floorplan and drop estimate of the compact derivative); sign-off's ir group at 3% on the routed layout.
+   * - DR-20
+     - minor
+     - The latest sink of release 1.0 (344.8 ps) has about 70 ps of wire, so a 9% shrink returns only 6 to 10 ps.
+     - Aim at 340 ps, 10 ps under the 350 ps limit, and judge the tree on the routed layout.
+     - make compact-clock-check (insertion at SS, every core_clk sink); the compact skew schedule.
+   * - DR-21
+     - minor
+     - The outline rounded another way gives 63,109 or 63,121 um2, over the goal, and 65% holds under the goal only for up to 13,322.7 um2 of synthesized cells.
+     - Release 1.0's rounding (width up to sites, height up to rows) on the release 1.1 netlist's synthesized area: 283.824 x 218.430 um core, 63,085 um2 die, 64.96%.
+     - The floorplan check on the compact layout, in CI; sign-off's goals group on die_area_um2.
+   * - DR-22
+     - minor
+     - The routed density of about 71% counts the macros, while the cells fill about 58% of the rows outside macros and halos, above release 1.0's placement density of 0.56.
+     - Placement density and congestion are judged against the row figure, and the band is read on the congestion map before routing.
+     - Run record Placements of the compact derivative (row density, overflow by region, placed timing at SS).
+
 Closure review
 --------------
 

@@ -226,3 +226,51 @@ Size and flavors
 
 Hold buffers stay under 10% of the standard-cell area and SLVT cells under 35%
 of the cells. LVT is the main flavor.
+
+Compact derivative
+------------------
+
+Release 2.0 is the release 1.1 function in a smaller outline, a sign-off
+level of its own named ``cfm_top_compact``. It is built from the netlist of
+the patched copy of release 1.1 by the same flow scripts as release 1.0,
+with the settings of ``flow/config_compact.mk``. Its ports, modes, clocks,
+budgets and skew schedule are those of release 1.0, and its die area is at
+most 63,100 um2.
+
+The outline is derived as release 1.0's, at 65% utilization on a 1.3:1
+rectangle with a 1.08 um margin, the width rounded up to whole sites and the
+height up to whole rows. The synthesized release 1.1 netlist holds
+13,287.3 um2 of standard cells, and the macros 26,982.2 um2, so the core is
+283.824 x 218.430 um (5,256 sites by 809 rows) at 64.96%, and the die
+285.984 x 220.590 um (63,085 um2). The outline is fixed in the settings.
+
+The arrangement is release 1.0's, with the pins on the same edges in the
+same order. Adjacent banks of a row stand back to back, since the backs of
+the slot macros carry no signal pins, which returns the two halos between
+them. The bank rows stand flush with the north and south edges, and the band
+between them is 46.4 um high and 210 um long (9,757 um2, against 15,052 um2
+in release 1.0).
+
+======================================== ==========
+Across the compact core, west to east    Width (um)
+======================================== ==========
+register-file column with halo           10.4
+rows at the register-file pins           14.1
+four abutting banks with outer halos     210.1
+dirty FIFO with halo                     24.3
+splice and egress rows                   24.9
+total                                    283.8
+======================================== ==========
+
+The clock tree has release 1.0's structure and settings. The latest core_clk
+sink must arrive within 350 ps at SS, and the compact tree aims at 340 ps, so
+that 10 ps remain for the balance of the NIC's four instances. The skew
+schedule of the compact layout is ``doc/skew_schedule_2_0.rst``.
+
+The power grid is release 1.0's. The feed points keep its density, a point
+every 50 um on each M9 strap with the straps of a rail 10.8 um apart, and the
+five rows of points are centred on the die, 10.295 um from the south and
+north edges, 130 points a rail. Release 1.0's rule of a first row 20 um from
+the edge would fit only four rows on the 220.6 um die. The placement density
+of 0.68 is judged against the rows outside the macros and halos, which the
+placed cells fill to about 54%.

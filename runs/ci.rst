@@ -1,0 +1,35 @@
+Wall time of CI
+===============
+
+``.ci/run`` checks three levels: the function groups of release 1.0 and of
+the release 1.1 copy, and for release 1.0 and the compact derivative the
+flow through placement, equivalence of the placed netlist, the early
+sign-off run and the floorplan check, with the compact level's lock group
+and the bad cases of the own checks. Independent steps run side by side in
+four lanes, which fit the machine's 15 cores and 47 GB, where the two levels
+of release 1.1 ran one step after another.
+
+The run below was made with ``bash .ci/run`` on a fresh clone of commit
+7af8b76 with an empty HOME. The machine was not idle: a compact layout was
+being built for its first 14 minutes, and a sign-off run started in its last
+2 minutes.
+
+=================================== =========== ===========================
+Lane and step                       Wall time   Result
+=================================== =========== ===========================
+function groups, release 1.0        840 s       pass
+compact lock, four-state, bad cases 11 s        pass
+function groups, release 1.1 copy   1,216 s     pass
+flow through placement, 1.0         282 s       pass
+picture, equivalence, floorplan     107 s       pass
+early sign-off run, 1.0             637 s       pass
+flow through placement, compact     301 s       pass
+picture, equivalence, floorplan     108 s       pass
+early sign-off run, compact         627 s       pass
+whole run                           20.3 min    18 of 18 steps pass
+=================================== =========== ===========================
+
+The function groups of the release 1.1 copy set the wall time. On an idle
+machine they took 1,042 s in the CI run of commit a79f046 (40.5 min for the
+whole run of two levels, one step after another), and most of it is their
+mutants.
