@@ -33,3 +33,10 @@ The function groups of the release 1.1 copy set the wall time. On an idle
 machine they took 1,042 s in the CI run of commit a79f046 (40.5 min for the
 whole run of two levels, one step after another), and most of it is their
 mutants.
+
+A second run, on a fresh clone of commit e2f4c31 with the pin order check in
+both floorplan checks, took 17.2 min for the same 18 steps, all passing,
+with a sign-off run of the compact layout beside it for the whole run. Its
+longest lane was again the function groups of the release 1.1 copy (1,034 s),
+then the early sign-off runs (537 s for release 1.0, 523 s for the compact
+derivative, after their flows of 219 s and 232 s).
