@@ -8,172 +8,88 @@ opening fence, one conflated record for each dirty instrument in first-dirtied
 order and a closing fence, and returns to live traffic. The block is one flat
 level, `cfm_top`, on ASAP7 at 1.0625 GHz (941 ps), with eight slot banks in 16
 SRAM macros, an elastic buffer in four register files and a dirty FIFO in one
-2048 x 39 SRAM.
+2048 x 39 SRAM. The SRAMs have typical views only, so every timing, power and
+drop figure that involves them is an estimate.
 
 <img src="doc/images/cfm_top_routed.png" alt="cfm_top after routing" width="640">
 
-The routed layout of run route-8 (commit 6564f47), 313.6 x 241.9 um: standard
-cells in grey, the 21 SRAM macros in green (16 slot banks above and below the
-core logic, four elastic-buffer register files on the west edge, the dirty
-FIFO on the east side), and the wires of the clock nets, coloured by layer
-from M2 to M7; other nets and the power grid are hidden. `make
-picture-routed` drew it from that layout with flow/picture.tcl as of
-commit 4f11c20, which added the clock wires.
+The routed layout of run route-8 (commit 6564f47), 313.6 x 241.9 um, the
+newest signed-off layout: standard cells in grey, the 21 SRAM macros in
+green, and the clock nets coloured by layer from M2 to M7. `make
+picture-routed` drew it with flow/picture.tcl as of commit 4f11c20.
 
-The block is signed off: one complete `make signoff` from a clean clone of
-commit 6564f47 (run route-8) gave SIGNOFF PASS, and every one of the
-project's own checks passed. `signoff run --release` on the same layout
-then gave SIGNOFF PASS as well (29 groups pass, with the goals and the
-record of route-8; runs/route_8.rst). Release 1.0 of the hand-off is that
-layout, built by `make handoff` from the same run on a clone of commit
-6564f47 (doc/handoff.rst, section Release 1.0). The SRAMs have typical views only,
-so every timing, power and drop figure that involves them is an estimate.
-The block is one flat level, so sign-off's timing is the flat timing of the
-block.
+## Releases
 
-## RTL freeze
+| Release | Level | What it is | Status |
+|---|---|---|---|
+| 1.0 | `cfm_top` | the frozen RTL (last logic change ff25308) at the specification's outline, 75,874 um2 | signed off: one complete `make signoff` on a clean clone of 6564f47 (run route-8) gave SIGNOFF PASS with every own check passing, and `signoff run --release` gave SIGNOFF PASS (runs/route_8.rst) |
+| 1.1 | `cfm_top_eco1` | a functional ECO on the routed release 1.0 layout: CLOSE_THRESHOLD resets to 8 and ID reads 0x43464D02 (eco/eco1, flow/eco1.mk) | signed off: one complete `make signoff` on a clean clone of d6ac14d (run release-1.1) gave SIGNOFF PASS at both levels with every own check passing, and `signoff run signoff/cfm_top_eco1.toml --release` at 1fb2eac gave SIGNOFF PASS (runs/eco1.rst) |
+| 2.0 | `cfm_top_compact` | the release 1.1 function in an outline 16.9% smaller, 63,085 um2, laid out by the same flow scripts with flow/config_compact.mk (doc/specification.rst, section Compact derivative) | built and signed off by one sign-off run: `signoff run signoff/cfm_top_compact.toml` gave SIGNOFF PASS (28 groups) on the layout of run compact-route-4, whose files are those of eceb7c8, with every own check passing; not yet released, since no complete `make signoff` on a clean checkout and no release run have been made with three levels (runs/compact_route.rst) |
 
-The RTL is frozen; its last change to the logic is commit ff25308, and commit
-86d2ca5 changed one assertion, with a netlist identical byte for byte. The outline
-that it gives is fixed in flow/config.mk: 13,308.4 um2 of synthesized standard
-cells and 26,982.2 um2 of macros at 54% and 1.3:1 give a core of
-311.472 x 239.760 um and a die of 313.632 x 241.920 um (75,874 um2). Any later
-change to the RTL needs a reason from a report, a review or a failing test.
+Each release has its own hand-off, built by `make handoff` into
+build/handoff, build/handoff_1_1 and build/handoff_2_0 (doc/handoff.rst).
+make still rebuilds releases 1.0 and 1.1 exactly: their final DEFs keep the
+SHA-256 e44c9bd5fcfd67cd and 97dbbc621e9aac88.
 
 ## Targets and measured results
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups pass, 6 not applicable | route-8, 6564f47 |
-| Release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 29 groups pass (goals and record too), 5 not applicable | route-8 release run, 6564f47 |
-| Own checks of `make signoff` | all pass | routed equivalence, scan chains, scan shift, clock targets, cell shares, four-state: all pass | route-8, 6564f47 |
-| Setup slack, worst of both modes and all corners | 0 or better | +77.8 ps (func, SS) | route-8, 6564f47 |
-| Hold slack, both modes | 0 or better | +9.9 ps (FF, func and shift) | route-8, 6564f47 |
-| Slew, capacitance, fanout | Liberty limits | no pin over; worst slew 280 ps at the core clock mux (limit 320) | route-8, 6564f47 |
-| Insertion delay, every core_clk sink at SS | at most 350 ps | 344.8 ps, no sink over | route-8, 6564f47 (own check) |
-| Skew across the port registers | at most 80 ps | core_clk 20.8 ps at SS, 19.8 ps at FF; apb_clk 1.6 ps | route-8, 6564f47 (own check) |
-| Skew schedule, SS arrival of each group | within 15 ps of intent, every offset within 120 ps | slot SRAMs -43.9 to -35.2 ps against -40; elastic buffer and dirty FIFO within 3 ps of 0; shift balance +1.2 ps | route-8, 6564f47 (own check, doc/skew_schedule.rst) |
-| Hold-buffer area | under 10% of standard-cell area | 6.50% | route-8, 6564f47 (own check) |
-| SLVT share | at most 35% of cells | 10.54% | route-8, 6564f47 (own check) |
-| Die area | at most 75,874 um2 | 75,874 um2 (313.632 x 241.920 um) | route-8, 6564f47 |
-| Utilization and aspect at the floorplan | 54%, 1.3:1 | 53.95%, 1.299 | route-8, 6564f47 |
-| Static IR drop, each rail | at most 3% | VDD 2.39% (16.7 mV), VSS 2.17%, fed at 145 M9 points a rail | route-8, 6564f47 |
-| Workload power at TT | none stated | 162.6 mW, most of it the macros' stated and Liberty power | route-8, 6564f47 |
-| Routing, DRC, LVS | no violation | 0 router violations, 0 DRC violations judged, LVS passes | route-8, 6564f47 |
-| Routed netlist equal to the RTL | equivalent | equivalent, every unknown of the reference kept free, scan_en at 0 | route-8, 6564f47 |
-| Scan | 16 balanced chains, shift through each | 16 chains of 1,283 or 1,284 flops, 4,127 bits shifted and compared | route-8, 6564f47 (own checks) |
-| Four-state simulation | no control output unknown after reset | none unknown | route-8, 6564f47 (own check) |
-| Synthesized cells | about 50,000 (estimate); sign-off bar 150,000 | 107,680 counted by sign-off, 106,864 of them logic cells (buffers and ties aside) | route-8, 6564f47 |
-| Standard-cell area | estimate 8,000 um2 | 13,308 um2 synthesized, 17,271 um2 routed | route-8, 6564f47 |
-| Line and branch coverage | at least 90% each | 100% (692 lines), 100% (322 branches) | route-8, 6564f47 |
-| Mutants caught by the bench | 26 of 30 all, 14 of 20 control | 28 of 30, 18 of 20 | route-8, 6564f47 |
-| Updates accepted per cycle (bench workload) | at least 1.0 | 1.0 | route-8, 6564f47 |
-| Cycles per drained record, half-rate updates | at most 4 | 1.826 | route-8, 6564f47 |
-| Live latency, port to port | at most 6 cycles | 6 | route-8, 6564f47 |
-| Updates accepted per cycle, one million cycles, uniform keys | 1.0 | 1.000000 | throughput harness, 9fd5668 |
+Each column comes from its own run. The commit is the one whose files made
+the run.
 
-The figures come from the runs named in runs/, and the commit is the one whose
-files made the run. runs/signoff.csv holds the recorded figures of route-8.
+| Target | Limit or goal | Release 1.0 | Release 1.1 | Release 2.0 |
+|---|---|---|---|---|
+| Run, commit | -- | route-8, 6564f47 (rebuilt with the same figures in run release-1.1) | release-1.1, d6ac14d | compact-route-4, eceb7c8 (one sign-off run, not a clean `make signoff`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups pass | SIGNOFF PASS, 29 groups pass (frozen and goals too) | SIGNOFF PASS, 28 groups pass |
+| Release bars (`--release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 29 groups pass | SIGNOFF PASS, 30 groups pass (at 1fb2eac) | not run |
+| Own checks | all pass | all pass | all pass | all pass (routed equivalence with the patched RTL, scan shift, clock targets and skew schedule, cell shares, floorplan with release 1.0's pin order, four-state) |
+| Setup slack, worst of both modes and all corners | 0 or better | +77.8 ps (func, SS) | +77.8 ps (func, SS) | +73.2 ps (func, SS) |
+| Hold slack, both modes | 0 or better | +9.9 ps (FF) | +9.9 ps (FF) | +4.0 ps (shift, FF) |
+| Insertion delay, every core_clk sink at SS | at most 350 ps (2.0 aims at 340) | 344.8 ps | 344.9 ps | 346.3 ps, 0 sinks over 350; the aim is missed |
+| core_clk port-register skew, SS and FF | at most 80 ps | 20.8 ps, 19.8 ps | 20.8 ps, 19.8 ps | 37.3 ps, 41.9 ps |
+| Slot SRAM clock pins at SS | -40 ps within 15 ps | -43.9 to -35.2 ps | -43.9 to -35.2 ps | -40.4 to -29.5 ps |
+| Hold-buffer area, SLVT share | under 10%, at most 35% | 6.50%, 10.54% | 6.50%, 10.54% | 7.22%, 8.69% |
+| Static IR drop, each rail | at most 3% | VDD 2.39%, VSS 2.17% (145 points a rail) | VDD 2.39% | VDD 2.44%, VSS 2.16% (130 points a rail, rows centred) |
+| Routing, DRC, LVS | no violation | 0, 0, passes | 0, 0, passes | 0, 0, passes |
+| Die area | at most 75,874 um2 (2.0: 63,100 um2) | 75,874 um2 | 75,874 um2 | 63,085 um2 (285.984 x 220.590 um) |
+| Utilization at the floorplan | 54% (2.0: 65%) | 53.95% | 53.95% (release 1.0's outline) | 64.96% |
+| Standard-cell area, routed | -- | 17,271 um2 | 17,281 um2 | 17,389 um2 (59.4% of the rows outside macros and halos, taps included) |
+| Workload power at TT | none stated | 162.6 mW | 162.6 mW | 161.8 mW |
+| Line and branch coverage | at least 90% each | 100%, 100% | 100%, 100% | 100% (710 lines), 100% (334 branches) |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 18 of 20 | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Updates per cycle, drain cycles per record, live latency | 1.0, at most 4, at most 6 | 1.0, 1.826, 6 | 1.0, 1.826, 6 | 1.0, 1.826, 6 |
 
-## Release 1.1
-
-Release 1.1 is a functional ECO on the routed release 1.0 layout.
-CLOSE_THRESHOLD resets to 0x00000008 in place of 0x00000020, both in the
-register file and in the core's copy of the settings, and ID reads
-0x43464D02 in place of 0x43464D01 (doc/interface.rst, sections Registers
-and States). No port, pin, clock, flop, scan chain or macro changes. The RTL,
-constraints and flow scripts of release 1.0 are kept exactly, so that `make`
-still rebuilds the release 1.0 database. The change is a pair of patches in
-eco/eco1, applied by make to a copy under build/eco1, and an ECO stage
-(flow/eco_stage.tcl, flow/eco_shift.tcl) on the release 1.0 database, with
-its own sign-off configuration, signoff/cfm_top_eco1.toml.
-
-The patched netlist differs from release 1.0's in six registers, and every
-other compare point is proved equal. Their fan-in cones, 143 cells, are
-built into the database, 28 cells of the old cones that then drive nothing
-are removed, and 16 hold buffers repair shift-mode hold. No start cell
-moves, and the layers V7 to M9 keep every shape (runs/eco1.rst).
-
-Release 1.1 is signed off: one complete `make signoff
-SIGNOFF_RECORD=--record` on a clean clone of commit d6ac14d (run
-release-1.1) rebuilt release 1.0 and gave SIGNOFF PASS for cfm_top, then
-built the ECO and gave SIGNOFF PASS for cfm_top_eco1, and every own check
-passed on both layouts. `signoff run signoff/cfm_top_eco1.toml --release`
-on the same clone, at commit 1fb2eac, which adds the recorded figures and
-changes no design file, gave SIGNOFF PASS, with 30 groups passing, the record among them (runs/eco1.rst, section
-Release run). The hand-off of release 1.1 is built by `make handoff` into
-build/handoff_1_1, and its LEF is the same file as release 1.0's
-(doc/handoff.rst, section Release 1.1).
-
-| Target | Limit or goal | Release 1.0, rebuilt in run release-1.1 | Release 1.1, run release-1.1 |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups pass, 6 not applicable | SIGNOFF PASS, 29 groups pass (frozen and goals among them), 5 not applicable |
-| Release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS (route-8 release run, 6564f47) | SIGNOFF PASS, 30 groups pass (goals and record too), 4 not applicable (release run, 1fb2eac) |
-| Own checks | all pass | routed equivalence, scan chains, scan shift, clock targets, cell shares, four-state: all pass | routed equivalence with the patched RTL, scan shift, clock targets and skew schedule, cell shares, four-state of the patched RTL: all pass |
-| Frozen items | ports, pins, pin order, outline, clock tree, placement, V7 to M9 unchanged | -- | all unchanged, with the 28 removed cells listed |
-| Cells added, removed, moved | at most 163, 28, 0 | -- | 159, 28, 0 (0 resized) |
-| Nets rerouted | at most 550 | -- | 368 |
-| Setup slack, worst of both modes and all corners | 0 or better | +77.8 ps (func, SS) | +77.8 ps (func, SS) |
-| Hold slack, both modes | 0 or better | +9.9 ps (FF) | +9.9 ps (FF) |
-| Insertion delay, every core_clk sink at SS | at most 350 ps | 344.8 ps | 344.9 ps |
-| Skew across the core_clk port registers, SS and FF | at most 80 ps | 20.8 ps, 19.8 ps | 20.8 ps, 19.8 ps |
-| Hold-buffer area, SLVT share | under 10%, at most 35% | 6.50%, 10.54% | 6.50%, 10.54% |
-| Static IR drop, each rail | at most 3% | VDD 2.39% | VDD 2.39% |
-| Routing, DRC, LVS | no violation | 0, 0, passes | 0, 0, passes |
-| Synthesized cells | sign-off bar 150,000 | 107,680 | 107,135 |
-| Standard-cell area, routed | -- | 17,271 um2 | 17,281 um2 |
-| Die area | at most 75,874 um2 | 75,874 um2 | 75,874 um2 |
-| Workload power at TT | none stated | 162.6 mW | 162.6 mW |
-| CLOSE length at the reset settings | CLOSE_THRESHOLD plus 8 cycles | not measured by the release 1.0 bench | 16 cycles; 40 at CLOSE_THRESHOLD 32 |
-| Line and branch coverage | at least 90% each | 100%, 100% | 100% (710 lines), 100% (334 branches) |
-| Mutants caught by the bench | 26 of 30 all, 14 of 20 control | 28 of 30, 18 of 20 | 27 of 30, 18 of 20 (28 of 30 with the bench of b93c6fb, function groups only) |
-
-Both columns come from run release-1.1 on the clone of d6ac14d, whose
-rebuilt release 1.0 layout is route-8's (DEF SHA-256 e44c9bd5fcfd67cd) and
-whose figures equal those recorded for route-8. The wall time of each part
-of that `make signoff` is in runs/eco1.rst, section Release run.
-
-Commit b93c6fb, after run release-1.1, strengthened the release 1.1
-testbench so that it catches mutant 22, which survived in run release-1.1
-(runs/eco1.rst, section Mutant 22). Only the function groups of the
-sign-off ran with that bench.
+runs/signoff.csv holds the recorded figures of each configuration. The
+wall time of CI is in runs/ci.rst.
 
 ## Open items
 
-- Mutant 90 (one bank's clock gate held open) survives: when each gate is
-  open is specified, but the bench may only watch the ports, where the
-  mutant changes nothing (runs/mutants.rst). Mutants 8, 23 and 106 change no
-  output either.
-- The worst setup path (+77.8 ps) is m_axis_tready into the splice output
-  register: the port's budget leaves the block 470 ps, and the tready
-  enable fans out to 256 flops through seven levels and two hold buffers
-  (runs/route_8.rst). It is met, and nothing was changed for it.
-- The insertion delay meets its limit by 5 ps; the plan aimed at 335 ps,
-  and eleven attempts on the tree did not reach it (runs/insertion.rst).
-- Own checks that need the routed design (scan-shift-bad, clock-check-bad,
-  handoff-bad) run outside CI, since CI takes the flow only through
-  placement. handoff-bad last ran on the release hand-off, where its
-  schedule case first passed on a bad input that was not bad; with the
-  rule fixed (2ced904) all 19 cases were rejected (doc/handoff.rst,
-  section Release 1.0).
+- Release 2.0 is not released. The next step is one complete `make
+  signoff SIGNOFF_RECORD=--record` on a clean checkout, which builds and
+  signs off the three levels; its parts were measured apart (compact
+  sign-off run 77.8 min and 26.8 GB at peak, so two sign-off runs are kept
+  apart), and it is expected to take about 4.5 hours. Then `signoff run
+  signoff/cfm_top_compact.toml --release`, the release 2.0 hand-off and its
+  documents.
+- The compact tree meets the 350 ps limit but not the 340 ps aim, which
+  leaves 10 ps for the NIC's balance of four instances: its latest sink is
+  at 346.3 ps. Three placements of the same floorplan gave 348.4, 327.7 and
+  346.3 ps, and fewer cell levels below the clock gates and the upper levels,
+  which the plan names for this case, were not tried (runs/compact_route.rst).
+- The compact layout keeps release 1.0's grid below M9. M5 at half the pitch
+  left router violations and M8 at 2.0 um gained little in the estimate
+  (runs/compact_floorplan.rst). The drop is 2.44% on VDD at sign-off.
+- The pre-route drop estimate reads about 5 times under sign-off's drop, for
+  a cause not found, so it only compares grids.
+- The compact hold margin is +4.0 ps in shift mode at FF, against +9.9 ps in
+  release 1.0.
+- Survivors 8, 23, 90 and 106 remain in every release (runs/mutants.rst).
 - One SPEF serves SS, TT and FF, since the kit's extraction rules hold a
-  single RC corner; there is no max or min RC file (doc/handoff.rst,
-  section Parasitics).
-- The cell count (107,680 synthesized cells by the sign-off count of route-8) is about twice the plan's estimate,
-  because every bank keeps four in-flight entries of 256 bits
-  (runs/bank_count.rst).
-- ASAP7 has no metal fill rules in the flow's platform, so the layout has
-  filler cells but no metal fill; the DRC deck judged 160 of the die's 800
-  windows, as the sign-off command draws them.
-- The SRAM views are typical only, so every figure through a macro is an
-  estimate.
-- Release 1.1 keeps the survivors 8, 23, 90 and 106 of release 1.0's draw.
-  Mutant 22 survived in run release-1.1 and is caught by the bench step of
-  commit b93c6fb, which only the function groups have run (runs/eco1.rst,
-  section Mutant 22).
-- The port slacks of release 1.1 at func SS moved by up to 8.8 ps on core_clk
-  and up to 159 ps on the APB buses against release 1.0, with every budget
-  met; the causes were not analysed (doc/handoff.rst, section Release 1.1).
+  single RC corner. The SRAM views are typical only.
+- scan-shift-bad and clock-check-bad need a routed layout and run outside CI.
+- The release 1.1 ECO drives apb_rst_pipe's output over 175 um to a gate of
+  its new cones, which costs the apb_pslverr path 153.5 ps and brings that
+  gate's input slew to 301 of 320 ps at SS; every budget is met (doc/handoff.rst,
+  section Release 1.1).
 
 ## Use
 
@@ -184,22 +100,20 @@ Verilator, Yosys and rumur).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: function sign-off groups (lock, design, bench, mutants, coverage) of release 1.0 and of the release 1.1 copy, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, the floorplan and scan-chain check, the cell-share check's bad case and the four-state simulation, each with its bad case |
-| `make synth`, `make floorplan`, `make place` | synthesis and the flow through placement into build/ |
-| `make cts`, `make route`, `make final` | the clock tree, routing with fillers, and the final database, netlist, parasitics and merged GDS |
-| `make signoff` | release 1.0: the flow to GDS, the whole sign-off run and the project's own checks (routed equivalence, scan chains, scan shift, clock targets, cell shares, four-state simulation); then release 1.1: the ECO on that layout, its sign-off run and the same own checks; fails if any of them fails, and build/signoff/own_checks.txt and build/signoff/eco1/own_checks.txt give the wall time of each part |
-| `make eco1-final`, `make eco1-function`, `make eco1-skew-schedule`, `make eco1-integration-figures` | the release 1.1 layout from the release 1.0 database, the function sign-off groups of the patched copy, and the skew schedule and integration tables of the release 1.1 layout (doc/skew_schedule_1_1.rst, doc/integration_figures_1_1.rst) |
-| `make handoff` | the hand-off of release 1.0 into build/handoff and of release 1.1 into build/handoff_1_1, each from its closing sign-off run: GDS, LEF, netlists with and without physical cells, SPEF, timing models and stand-alone SDCs for each mode and corner, reports and a manifest (doc/handoff.rst); `make handoff-bad` shows its checks fail on bad inputs, and `make integration-figures` writes doc/integration_figures.rst |
-| `make equivalence`, `make equivalence-routed` | the placed or routed netlist against the RTL |
-| `make clock-check`, `make skew-schedule` | insertion delay, port-register skew, skew schedule and clock-path slew on the routed design, and doc/skew_schedule.rst from the same tables |
-| `make cell-check` | hold-buffer area, SLVT share and the floorplan's utilization and aspect |
-| `make scan-chains`, `make scan-shift` | the chains traced from the routed netlist, and a pattern shifted through each of them |
-| `make early` | `signoff run --early` on the placed DEF |
-| `make function` | the function sign-off groups |
-| `make four-state` | the register and reset runs in four-state simulation, failing on any unknown control output |
-| `make power-sources` | the supply feed points of the drop analysis, written to signoff/cfm_top.power.toml |
+| `bash .ci/run` | the test command: the function sign-off groups of release 1.0 and of the release 1.1 copy, the compact level's lock group, and for release 1.0 and the compact derivative the flow through placement, equivalence of the placed netlist, the early sign-off run and the floorplan and scan check, with the bad cases of the own checks; independent steps run side by side |
+| `make synth`, `make place`, `make final` | release 1.0: synthesis, the flow through placement, and the flow to the final database, netlist, parasitics and GDS |
+| `make eco1-final` | release 1.1: the ECO on the release 1.0 database |
+| `make compact-place`, `make compact-final` | release 2.0: the same stages with CFM_VARIANT=compact, into build/compact |
+| `make signoff` | every level from the flow to GDS with its sign-off run and every own check (routed equivalence, scan chains and shift, clock targets and skew schedule, cell shares, floorplan, four-state); layouts and own checks run beside the sign-off runs, which follow one another, and build/signoff/parts.tsv gives each part's result, wall time and peak memory; fails if any part fails |
+| `make handoff` | the hand-offs of releases 1.0, 1.1 and 2.0 (doc/handoff.rst); `make handoff-bad` and `make handoff-bad-compact` show its checks fail on bad inputs |
+| `make skew-schedule`, `make eco1-skew-schedule`, `make compact-skew-schedule` | the skew schedule of each layout, generated into doc/ |
+| `make integration-figures`, `make eco1-integration-figures`, `make compact-integration-figures` | the integration tables of each release, generated into doc/ |
+| `make clock-check`, `make cell-check`, `make floorplan-check`, `make equivalence-routed`, `make scan-shift`, `make four-state` | the own checks of release 1.0; `eco1-` and `compact-` targets run them on the other layouts |
+| `make early`, `make compact-early` | `signoff run --early` on a placed DEF |
+| `make function`, `make eco1-function` | the function sign-off groups |
+| `make drop-estimate` | the drop of a placed layout from its grid, feed points and a power table, for comparing grids before routing |
+| `make power-sources`, `make compact-power-sources` | the feed points of the drop analysis, written to signoff/ |
 | `make model` | the protocol models, outside CI |
-| `tests/throughput/run.sh` | one million cycles of full-rate updates, outside CI |
 
 Each own check has a bad case that it must reject: `make floorplan-check-bad`,
 `cell-check-bad`, `four-state-bad`, `scan-shift-bad` and `clock-check-bad`
@@ -208,14 +122,13 @@ everything in it is rebuilt by make from the committed files.
 
 ## Documents
 
-- doc/specification.rst: the plan, with units, clocking, budgets and floorplan
+- doc/specification.rst: the plan, with units, clocking, budgets, floorplan and the compact derivative
 - doc/interface.rst: ports, records, states, registers and resets
 - doc/microarchitecture.rst, doc/edge_units.rst, doc/registers_and_crossings.rst: the units as built
 - doc/scan.rst: scan chains and the shift simulation
-- doc/skew_schedule.rst, doc/skew_schedule_1_1.rst: the skew schedules of the release 1.0 and 1.1 layouts, generated from them
-- doc/handoff.rst: the hand-off views
-- doc/protocol_models.rst: the protocol models and what they found
-- doc/verification.rst: the testbench's runs and coverage
-- doc/design_review.rst: the review of the plan
-- doc/integration.rst: notes for the NIC top level, with its tables in doc/integration_figures.rst and doc/integration_figures_1_1.rst, generated from the release 1.0 and 1.1 layouts
+- doc/skew_schedule.rst, doc/skew_schedule_1_1.rst, doc/skew_schedule_2_0.rst: the skew schedules of the three layouts, generated from them
+- doc/handoff.rst: the hand-off views of each release
+- doc/integration.rst: notes for the NIC top level, with generated tables for each release
+- doc/protocol_models.rst, doc/verification.rst: the protocol models and the testbench
+- doc/design_review.rst: the reviews of the plan and of the compact derivative
 - runs/: the run table and the records of runs that decided something
