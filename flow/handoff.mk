@@ -67,7 +67,7 @@ HANDOFF_INPUTS = $(HANDOFF_FROM).gds $(HANDOFF_FROM).def $(HANDOFF_FROM).v \
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_REPORT_FILES)
 	python3 $(CFM_ROOT)/scripts/handoff_manifest.py --root $(CFM_ROOT) --handoff $(HANDOFF_DIR) \
 	  --signoff $(HANDOFF_SIGNOFF) --layout $(HANDOFF_FROM) --constraints $(FUNC_SDC) $(SHIFT_SDC) \
-	  --schedule $(patsubst $(CFM_ROOT)/%,%,$(HANDOFF_SCHEDULE)) \
+	  --schedule $(patsubst $(CFM_ROOT)/%,%,$(HANDOFF_SCHEDULE)) --power $(patsubst $(CFM_ROOT)/%,%,$(HANDOFF_POWER)) \
 	  $(if $(filter 1,$(HANDOFF_OTHER_CONSTRAINTS)),--accept-other-constraints) -o $(HANDOFF_DIR)/MANIFEST.txt
 
 $(HANDOFF_WORK)/inputs.sha: FORCE

@@ -28,7 +28,7 @@ MADE_BY = [
     ("reports/clocks.txt", "clock insertion delay and clock-path slew (scripts/handoff_reports.py clocks)"),
     ("reports/ir_*.rpt", "IR report of one rail from the sign-off run"),
     ("reports/ir_summary.txt", "drop per rail with the feed model (scripts/handoff_reports.py ir)"),
-    ("reports/ir_feed_points.toml", "feed points of the drop analysis, copied from signoff/cfm_top.power.toml"),
+    ("reports/ir_feed_points.toml", "feed points of the drop analysis, copied from {power}"),
     ("reports/hold_buffers.txt", "hold-buffer area against the budget (scripts/handoff_reports.py cells)"),
     ("reports/sdc_check_*.txt", "timing of the delivered against the committed constraints "
                                 "(scripts/handoff_sdc.py compare)"),
@@ -63,6 +63,7 @@ def main():
     parser.add_argument("--accept-other-constraints", action="store_true",
                         help="list constraints that differ from the sign-off run's instead of failing")
     parser.add_argument("--schedule", default="doc/skew_schedule.rst", help="committed skew schedule, from the root")
+    parser.add_argument("--power", default="signoff/cfm_top.power.toml", help="committed feed points, from the root")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -125,7 +126,7 @@ def main():
     lines.append(f"{'file':<44} {'bytes':>11}  {'sha256':<16}  made by")
     for path in files:
         relative = str(path.relative_to(handoff))
-        made_by = next((text.format(schedule=arguments.schedule) for pattern, text in MADE_BY
+        made_by = next((text.format(schedule=arguments.schedule, power=arguments.power) for pattern, text in MADE_BY
                         if fnmatch.fnmatch(relative, pattern)), None)
         if made_by is None:
             failures.append(f"{relative} has no entry in the manifest's list")
