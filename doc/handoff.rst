@@ -283,6 +283,71 @@ of release 1.1 were then written by ``make eco1-integration-figures`` on the
 same clone at be2302f, which takes the scan-chain trace from the scan-shift
 log of the ECO layout.
 
+Release 2.0
+-----------
+
+Release 2.0 is the hand-off of the compact derivative. ``make handoff``
+builds it into ``build/handoff_2_0`` after the other two (``make
+handoff-compact`` alone), from the compact layout, its sign-off run in
+``build/signoff/compact`` with the logs of its own checks, the clock arrival
+tables of the compact layout, ``doc/skew_schedule_2_0.rst`` and
+``signoff/cfm_top_compact.power.toml``. Its files are those listed above,
+with the same names.
+
+The views below were built from the layout of run compact-route-4 (DEF
+c7b628cc5ccd6bf2, made from the files of commit eceb7c8) and its sign-off
+run, which gave SIGNOFF PASS. That run is not the release run of the compact
+level, which comes after a complete ``make signoff`` on a clean checkout, so
+these views are a trial of the release 2.0 hand-off. Its manifest begins::
+
+  commit           1dac1b43b93a1720b125f083175e2323baf7dbc2
+  sign-off run     <build>/signoff/compact (verdict PASS, release False)
+  layout           <build>/compact/.../compact/6_final.def and .gds, the files that run read
+
+and lists no file of the checkout as new or changed.
+
+========================= ================== ==================================
+File                      SHA-256 (first 16) Note
+========================= ================== ==================================
+``cfm_top.gds``           f6b4d6ecb4ab5284   201,202,920 bytes
+``cfm_top.lef``           74a0a160a76e1a7d   285.984 x 220.59 um
+``cfm_top.v``             abb8ac3a5ef6a2b3
+``cfm_top.physical.v``    5702fd0fb3b137be
+``cfm_top.spef``          2b7d8fc10e1ee53c   one file for SS, TT and FF
+``cfm_top_func_SS.lib``   637a3a74644018cc
+``cfm_top_func_TT.lib``   0d5eccabc73a803d
+``cfm_top_func_FF.lib``   25b626d867a22028
+``cfm_top_shift_SS.lib``  e6a75cc91bdee742
+``cfm_top_shift_TT.lib``  a198add57c14627d
+``cfm_top_shift_FF.lib``  bd6b1ac308b14c67
+========================= ================== ==================================
+
+What changes at the boundary against release 1.1:
+
+- The outline is 285.984 x 220.590 um in place of 313.632 x 241.920 um, and
+  the LEF is new. Its 684 signal pins stay on their edges and in release
+  1.0's order along each edge, which the floorplan check holds against
+  ``flow/pins_release_1_0.txt``. The south pins keep their x, the east pins
+  their place along the core's height scaled to the compact core, and the
+  west pins fill the spans that the pin script takes from the compact
+  macros. core_clk stays at the southwest corner.
+- The balanced core_clk arrival is 322.1 ps at SS and 214.9 ps at FF
+  (release 1.1: 326.1 and 219.4 ps), and the latest register pin arrives at
+  346.3 ps at SS (344.9 ps). The memory clock pins keep their schedule, the
+  slot SRAMs from -40.4 to -29.5 ps against -40 ps.
+- The workload power of 161.8 mW (162.6 mW) falls on 63,085 um2, 2.56 W/mm2
+  against 2.14 W/mm2. The drop is 2.44% on VDD and 2.16% on VSS (2.39% and
+  2.17%), fed at 130 points a rail in five rows centred on the die, 10.295 um
+  from the south and north edges, in place of 145 points in rows from 20 um.
+- Setup is +73.2 ps at func SS (+77.8 ps) and hold +4.0 ps at shift FF
+  (+9.9 ps).
+
+``make handoff-bad-compact`` ran ``make handoff-bad`` with the release 2.0
+variables, and every one of the 19 cases was rejected with the line named
+below, the schedule case with ``the schedule names no DEF with SHA-256
+c7b628cc5ccd6bf2``. The integration tables of release 2.0 were written by
+``make compact-integration-figures`` from the same layout and run.
+
 Parasitics
 ----------
 

@@ -10,7 +10,8 @@ its sign-off run by ``make integration-figures`` (``scripts/handoff_figures.py``
 writes ``doc/integration_figures.rst``), and are written again whenever the
 layout changes. The figures below are those of release 1.0: the layout of
 run route-8, made from commit 6564f47, and its sign-off run. The section
-Release 1.1 gives what changed for release 1.1, with its own figures.
+Release 1.1 gives what changed for release 1.1, with its own figures, and
+the section Release 2.0 what changes with the compact derivative.
 
 .. include:: integration_figures.rst
    :start-after: .. part status
@@ -160,6 +161,48 @@ section Release 1.1), and every budget is still met.
    :end-before: .. end of part insertion
 
 .. include:: integration_figures_1_1.rst
+   :start-after: .. part ports
+   :end-before: .. end of part ports
+
+Release 2.0
+-----------
+
+Release 2.0 is the release 1.1 function in the compact outline
+(Specification, section Compact derivative). It is a new layout, so a top
+level built on release 1.1 must take its new abstract, pins, clock
+arrivals and feed points. What changes at the boundary:
+
+- The outline is 285.984 x 220.590 um (63,085 um2) in place of
+  313.632 x 241.920 um, 16.9% smaller.
+- Every pin stays on its edge and in release 1.0's order along it. The
+  west pins take the spans of the compact core, the south pins keep their x,
+  and the east pins keep their place along the core's height scaled by
+  218.430/239.760. core_clk stays at the southwest corner.
+- The balanced core_clk arrival is 322.1 ps at SS and 214.9 ps at FF, 4.0
+  and 4.5 ps earlier than release 1.1's, and the latest register arrives at
+  346.3 ps at SS, 1.4 ps later. The top level balances the four instances on
+  these figures.
+- The same 162 mW of workload power falls on the smaller die, 2.56 W/mm2
+  against 2.14 W/mm2. The feed points keep release 1.0's density, a point
+  every 50 um on each M9 strap, but the five rows are centred on the die,
+  10.295 um from the south and north edges, 130 points a rail in place of
+  145 (``signoff/cfm_top_compact.power.toml``). The bumps of the NIC must
+  stand on these points.
+
+The figures below come from the layout of run compact-route-4, made from
+commit eceb7c8, and its sign-off run, written by ``make
+compact-integration-figures``. That run is one sign-off run, not yet the
+release run of the compact level.
+
+.. include:: integration_figures_2_0.rst
+   :start-after: .. part status
+   :end-before: .. end of part status
+
+.. include:: integration_figures_2_0.rst
+   :start-after: .. part insertion
+   :end-before: .. end of part insertion
+
+.. include:: integration_figures_2_0.rst
    :start-after: .. part ports
    :end-before: .. end of part ports
 
