@@ -86,3 +86,8 @@ the grid moves it by about 20 ps, so placement alone does not hold the aim.
 The tree has release 1.0's structure, and the step that the plan names for
 this case, fewer cell levels below the clock gates and the upper levels, was
 not tried yet.
+
+``doc/images/cfm_top_compact_routed.png`` is the layout of compact-route-4,
+drawn by ``make compact-picture-routed``: the abutting banks along the north
+and south edges, the register-file column on the west edge, the dirty FIFO
+upright east of the banks, and the clock nets by layer.
