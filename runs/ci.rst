@@ -40,3 +40,7 @@ with a sign-off run of the compact layout beside it for the whole run. Its
 longest lane was again the function groups of the release 1.1 copy (1,034 s),
 then the early sign-off runs (537 s for release 1.0, 523 s for the compact
 derivative, after their flows of 219 s and 232 s).
+
+A third run, on a fresh clone of commit 9e4c4f3 on an otherwise idle
+machine, took 14.8 min, 18 of 18 steps passing, with the function groups of
+the release 1.1 copy at 885 s and those of release 1.0 at 603 s.
