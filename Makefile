@@ -34,7 +34,8 @@ clean:
 # each with the sign-off command and every own check. Each part is a make
 # target of its own, so that a layout or an own check runs beside a sign-off
 # run; the sign-off runs follow one another, since two of them side by side
-# were not measured to fit. Any failure fails the target, parts.tsv gives
+# were not measured to fit. A layout is built with one make job, as the flow
+# steps follow one another. Any failure fails the target, parts.tsv gives
 # each part's result, wall time and peak memory, and own_checks.txt in each
 # level's folder the results of its own checks.
 SIGNOFF_DIR ?= $(BUILD)/signoff
@@ -80,7 +81,7 @@ define signoff_level
 $(SIGNOFF_PARTS)/$(1)-layout: $(SIGNOFF_PARTS)/synthesis $(if $($(1)_LAYOUT_NEEDS),$(SIGNOFF_PARTS)/$($(1)_LAYOUT_NEEDS)-layout)
 	@mkdir -p $($(1)_FOLDER)
 	@$(RUN_PART) --name $(1)-layout --log $($(1)_FOLDER)/$(1)-layout.log --status $$@ \
-	  --needs $$^ -- $(MAKE) --no-print-directory $($(1)_LAYOUT)
+	  --needs $$^ -- $(MAKE) -j1 --no-print-directory $($(1)_LAYOUT)
 
 $(SIGNOFF_PARTS)/$(1)-signoff: $(SIGNOFF_PARTS)/$(1)-layout | $(if $($(1)_AFTER),$(SIGNOFF_PARTS)/$($(1)_AFTER)-signoff)
 	@$(RUN_PART) --name $(1)-signoff --log $($(1)_FOLDER)/$(TOP).log --status $$@ --needs $$< -- \

@@ -47,8 +47,10 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/$(TOP)/$(FLOW_VARIANT_NAME)
 FLOW_STAMPS = $(FLOW_DIR)/stamps
 
 # DONT_USE_CELLS goes on the command line because the platform sets it
-# after the design's own settings.
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# after the design's own settings. The flow's goals depend on one another
+# through files only, so they run one after another (-j1) even when the
+# caller runs make with several jobs, as make signoff does.
+FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CFM_ROOT)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) CFM_SYNTH=$(SYNTH_DIR) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*' $(ROUTER_VARS)
 ifneq ($(FLOW_VARIANT_VARS),)
