@@ -35,8 +35,14 @@ ROUTER_EXE = /usr/local/bin/laypnr
 # buffers alone, whose leaves were 5 to 10 ps faster than the LVT ones that
 # the builder picked otherwise.
 CTS_BUFFERS = BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24
+# Where a variant sets CTS_LEAF_SLEW (ps; flow/flow.mk sets it for the
+# compact layout alone), the leaves aim at that slew at the registers in
+# place of the builder's own 32.3 ps: they take larger clusters, the tree
+# has fewer leaves and a level less on its longest paths. Unset, the
+# arguments are those of releases 1.0 and 1.1, character for character.
+CTS_SLEW_ARG = $(if $(CTS_LEAF_SLEW),-max_slew $(CTS_LEAF_SLEW) )
 ROUTER_VARS = OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(TOOL_THREADS) \
-  CTS_ARGS='-no_gate_clones -buf_list {$(addsuffix _ASAP7_75t_SL,$(CTS_BUFFERS))}'
+  CTS_ARGS='-no_gate_clones $(CTS_SLEW_ARG)-buf_list {$(addsuffix _ASAP7_75t_SL,$(CTS_BUFFERS))}'
 
 # hand-off views, one session a view, run by the router
 VIEWS_TOOL = $(ROUTER_EXE) -exit -no_init -threads 1
