@@ -26,6 +26,9 @@ FLOW_VARIANT_VARS = FLOW_VARIANT=compact
 EARLY_CONFIG ?= signoff/cfm_top_compact.toml
 EARLY_OUT = build/signoff/compact_early
 EQUIV_DIR = $(CFM_ROOT)/build/compact/equivalence
+# the tree's leaves aim at 50 ps at the registers, which takes a cell level
+# off its longest paths (run record Clock tree of the compact derivative)
+CTS_LEAF_SLEW = 50
 else ifeq ($(CFM_VARIANT),base)
 FLOW_CONFIG = flow/config.mk
 FLOW_RTL = $(RTL_FILES)
@@ -37,6 +40,7 @@ FLOW_VARIANT_VARS =
 EARLY_CONFIG ?= signoff/cfm_top.toml
 EARLY_OUT = build/signoff/early
 EQUIV_DIR = $(CFM_ROOT)/build/equivalence
+CTS_LEAF_SLEW =
 else
 $(error CFM_VARIANT is base or compact, not $(CFM_VARIANT))
 endif
