@@ -262,10 +262,18 @@ splice and egress rows                   24.9
 total                                    283.8
 ======================================== ==========
 
-The clock tree has release 1.0's structure and settings. The latest core_clk
-sink must arrive within 350 ps at SS, and the compact tree aims at 340 ps, so
-that 10 ps remain for the balance of the NIC's four instances. The skew
-schedule of the compact layout is ``doc/skew_schedule_2_0.rst``.
+The clock tree has release 1.0's structure: the wire from the pin to the
+clock mux is buffered, the memory clock pins hang on early branches, and the
+shift balance is built the same way. The latest core_clk sink must arrive
+within 350 ps at SS, and the compact tree aims at 340 ps, so that 10 ps
+remain for the balance of the NIC's four instances. With release 1.0's
+settings the latest sink came at 346.3 ps, behind eight to ten cells, whose
+levels below the mux cost 40 to 65 ps each. The compact tree's leaves
+therefore aim at a slew of 50 ps at the registers, in place of the builder's
+32.3 ps. They take larger clusters, so the tree has 550 leaves in place of
+733, one cell level fewer on its longest paths, and a latest sink at
+332.8 ps (run record Clock tree of the compact derivative). The skew schedule
+of the compact layout is the document Skew schedule of release 2.0.
 
 The power grid is release 1.0's. The feed points keep its density, a point
 every 50 um on each M9 strap with the straps of a rail 10.8 um apart, and the

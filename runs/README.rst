@@ -32,6 +32,7 @@ compact-route-1 (11)    GDS            +85.3     --      --        2,752    3   
 compact-route-2 108ead8 sign-off (12)  +74.0     --      --        1,262    0     --                    compact_route.rst
 compact-route-3 feba718 sign-off (12)  +57.3     --      --        1,279    0     --                    compact_route.rst
 compact-route-4 eceb7c8 sign-off       +73.2     0       +4.0      1,060    0     17,389                compact_route.rst
+compact-tree-1  512c6a5 slack (13)     +49.5     0       +9.3      944      --    --                    compact_tree.rst
 =============== ======= ============== ========= ======= ========= ======== ===== ===================== =================
 
 ``signoff run --release`` on the route-8 layout, alone and after the
@@ -74,6 +75,10 @@ and crossings failed (compact_place.rst).
 
 (12) stopped after lvs or bench, once its tree (compact-route-2) or its pin order
 (compact-route-3) was read; the WNS is the flow's after the tree.
+
+(13) compact-route-4's placement with the leaf slew aim of 512c6a5, judged
+by the project's clock check and by the sign-off groups slack and electrical
+alone (compact_tree.rst).
 
 Compact-route-4 is one sign-off run of the compact configuration, SIGNOFF
 PASS, on the layout that make built from the files of eceb7c8 in a build

@@ -44,3 +44,11 @@ derivative, after their flows of 219 s and 232 s).
 A third run, on a fresh clone of commit 9e4c4f3 on an otherwise idle
 machine, took 14.8 min, 18 of 18 steps passing, with the function groups of
 the release 1.1 copy at 885 s and those of release 1.0 at 603 s.
+
+A fourth run, on a fresh clone of commit 512c6a5 with an empty HOME, took
+18.1 min (1,086 s), 18 of 18 steps passing. It ran beside the first 18
+minutes of a complete ``make signoff``, whose two layouts and first sign-off
+run shared the machine, at a load of up to 29 on 15 cores. The function
+groups of the release 1.1 copy again set the wall time (1,086 s), then those
+of release 1.0 (790 s) and the early sign-off runs (623 s for release 1.0,
+608 s for the compact derivative, after their flows of 219 s and 234 s).
