@@ -117,6 +117,18 @@ signoff:
 	done; \
 	grep FAIL $(SIGNOFF_TABLE); exit $$status
 
+# the release run of one level, alone and after a recorded make signoff:
+# make release-run RELEASE_LEVEL=compact (or base, eco1) builds the level's
+# layout if it is missing and runs the sign-off command with --release
+RELEASE_LEVEL ?= compact
+.PHONY: release-run
+release-run:
+	$(MAKE) -j1 --no-print-directory $($(RELEASE_LEVEL)_LAYOUT)
+	@mkdir -p $(SIGNOFF_DIR)/release
+	signoff run $($(RELEASE_LEVEL)_CONFIG) -j $(SIGNOFF_JOBS) $($(RELEASE_LEVEL)_VARS) --release \
+	  --out $(SIGNOFF_DIR)/release/$(RELEASE_LEVEL) 2>&1 | tee $(SIGNOFF_DIR)/release/$(RELEASE_LEVEL).log; \
+	  exit $${PIPESTATUS[0]}
+
 # four-state simulation: no control output unknown after reset
 FOUR_STATE_DESIGN = rtl/cfm_pkg.sv $(filter-out rtl/cfm_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
   tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv tb/models/fakeram7_2048x39.sv \
