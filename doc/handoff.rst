@@ -294,32 +294,35 @@ tables of the compact layout, ``doc/skew_schedule_2_0.rst`` and
 ``signoff/cfm_top_compact.power.toml``. Its files are those listed above,
 with the same names.
 
-The views below were built from the layout of run compact-route-4 (DEF
-c7b628cc5ccd6bf2, made from the files of commit eceb7c8) and its sign-off
+The views below were built by ``make handoff-compact`` from the compact
+layout of run signoff-2.0 (DEF 9f746528e4f44297), a complete ``make
+signoff`` on a clean clone of commit 512c6a5, and from its compact sign-off
 run, which gave SIGNOFF PASS. That run is not the release run of the compact
-level, which comes after a complete ``make signoff`` on a clean checkout, so
-these views are a trial of the release 2.0 hand-off. Its manifest begins::
+level, which ``make release-run`` makes after it, so these views are a
+trial of the release 2.0 hand-off. Its manifest begins::
 
-  commit           1dac1b43b93a1720b125f083175e2323baf7dbc2
+  commit           512c6a5e6d1a59ad7432881d9a65609e370c433c
   sign-off run     <build>/signoff/compact (verdict PASS, release False)
   layout           <build>/compact/.../compact/6_final.def and .gds, the files that run read
 
-and lists no file of the checkout as new or changed.
+and lists as changed only the files that the run itself writes again into
+the checkout: ``runs/signoff.csv`` (``--record``),
+``doc/skew_schedule_2_0.rst`` and ``doc/integration_figures_2_0.rst``.
 
 ========================= ================== ==================================
 File                      SHA-256 (first 16) Note
 ========================= ================== ==================================
-``cfm_top.gds``           f6b4d6ecb4ab5284   201,202,920 bytes
-``cfm_top.lef``           74a0a160a76e1a7d   285.984 x 220.59 um
-``cfm_top.v``             abb8ac3a5ef6a2b3
-``cfm_top.physical.v``    5702fd0fb3b137be
-``cfm_top.spef``          2b7d8fc10e1ee53c   one file for SS, TT and FF
-``cfm_top_func_SS.lib``   637a3a74644018cc
-``cfm_top_func_TT.lib``   0d5eccabc73a803d
-``cfm_top_func_FF.lib``   25b626d867a22028
-``cfm_top_shift_SS.lib``  e6a75cc91bdee742
-``cfm_top_shift_TT.lib``  a198add57c14627d
-``cfm_top_shift_FF.lib``  bd6b1ac308b14c67
+``cfm_top.gds``           07e2ad0179e1affe   205,802,396 bytes
+``cfm_top.lef``           74a0a160a76e1a7d   285.984 x 220.59 um, as compact-route-4's
+``cfm_top.v``             22c17c35f9c46699
+``cfm_top.physical.v``    21b2849e2a8d2b8d
+``cfm_top.spef``          1525d9b97b34cc4f   one file for SS, TT and FF
+``cfm_top_func_SS.lib``   f1bb8256feaec8bd
+``cfm_top_func_TT.lib``   3a865d072477f914
+``cfm_top_func_FF.lib``   0d4a7d007db1bacd
+``cfm_top_shift_SS.lib``  83a741dd7cd7006c
+``cfm_top_shift_TT.lib``  d4afd04fa8e3bbe1
+``cfm_top_shift_FF.lib``  3080550753e455f3
 ========================= ================== ==================================
 
 What changes at the boundary against release 1.1:
@@ -331,22 +334,22 @@ What changes at the boundary against release 1.1:
   their place along the core's height scaled to the compact core, and the
   west pins fill the spans that the pin script takes from the compact
   macros. core_clk stays at the southwest corner.
-- The balanced core_clk arrival is 322.1 ps at SS and 214.9 ps at FF
+- The balanced core_clk arrival is 312.0 ps at SS and 206.0 ps at FF
   (release 1.1: 326.1 and 219.4 ps), and the latest register pin arrives at
-  346.3 ps at SS (344.9 ps). The memory clock pins keep their schedule, the
-  slot SRAMs from -40.4 to -29.5 ps against -40 ps.
-- The workload power of 161.8 mW (162.6 mW) falls on 63,085 um2, 2.56 W/mm2
-  against 2.14 W/mm2. The drop is 2.44% on VDD and 2.16% on VSS (2.39% and
+  332.8 ps at SS (344.9 ps). The memory clock pins keep their schedule, the
+  slot SRAMs from -44.0 to -28.6 ps against -40 ps.
+- The workload power of 161.2 mW (162.6 mW) falls on 63,085 um2, 2.55 W/mm2
+  against 2.14 W/mm2. The drop is 2.44% on VDD and 2.15% on VSS (2.39% and
   2.17%), fed at 130 points a rail in five rows centred on the die, 10.295 um
   from the south and north edges, in place of 145 points in rows from 20 um.
-- Setup is +73.2 ps at func SS (+77.8 ps) and hold +4.0 ps at shift FF
-  (+9.9 ps).
+- Setup is +49.5 ps at func SS (+77.8 ps) and hold +9.3 ps at FF (+9.9 ps).
 
 ``make handoff-bad-compact`` ran ``make handoff-bad`` with the release 2.0
-variables, and every one of the 19 cases was rejected with the line named
-below, the schedule case with ``the schedule names no DEF with SHA-256
-c7b628cc5ccd6bf2``. The integration tables of release 2.0 were written by
-``make compact-integration-figures`` from the same layout and run.
+variables on these views, and every one of the 19 cases was rejected with
+the line named below, the schedule case with ``the schedule names no DEF
+with SHA-256 9f746528e4f44297``. The integration tables of release 2.0 were
+written by ``make compact-integration-figures`` from the same layout and
+run.
 
 Parasitics
 ----------

@@ -178,21 +178,24 @@ arrivals and feed points. What changes at the boundary:
   west pins take the spans of the compact core, the south pins keep their x,
   and the east pins keep their place along the core's height scaled by
   218.430/239.760. core_clk stays at the southwest corner.
-- The balanced core_clk arrival is 322.1 ps at SS and 214.9 ps at FF, 4.0
-  and 4.5 ps earlier than release 1.1's, and the latest register arrives at
-  346.3 ps at SS, 1.4 ps later. The top level balances the four instances on
-  these figures.
-- The same 162 mW of workload power falls on the smaller die, 2.56 W/mm2
-  against 2.14 W/mm2. The feed points keep release 1.0's density, a point
+- The balanced core_clk arrival is 312.0 ps at SS and 206.0 ps at FF, 14.1
+  and 13.4 ps earlier than release 1.1's, and the latest register arrives at
+  332.8 ps at SS, 12.1 ps earlier, which leaves 17.2 ps under the 350 ps
+  limit for the balance of the NIC's four instances. The compact tree's
+  leaves aim at a slew of 50 ps at the registers (the sign-off run's clock
+  slew figure is 42.0 ps), so its registers see slower clock edges than
+  release 1.1's. The top level balances the four instances on these figures.
+- About the same workload power (161.2 mW against 162.6 mW) falls on the
+  smaller die, 2.55 W/mm2 against 2.14 W/mm2. The feed points keep release 1.0's density, a point
   every 50 um on each M9 strap, but the five rows are centred on the die,
   10.295 um from the south and north edges, 130 points a rail in place of
   145 (``signoff/cfm_top_compact.power.toml``). The bumps of the NIC must
   stand on these points.
 
-The figures below come from the layout of run compact-route-4, made from
-commit eceb7c8, and its sign-off run, written by ``make
-compact-integration-figures``. That run is one sign-off run, not yet the
-release run of the compact level.
+The figures below come from the compact layout of run signoff-2.0, a
+complete ``make signoff`` on a clean clone of commit 512c6a5, and its
+sign-off run, written by ``make compact-integration-figures``. That run is
+not yet the release run of the compact level.
 
 .. include:: integration_figures_2_0.rst
    :start-after: .. part status
