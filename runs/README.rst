@@ -33,6 +33,7 @@ compact-route-2 108ead8 sign-off (12)  +74.0     --      --        1,262    0   
 compact-route-3 feba718 sign-off (12)  +57.3     --      --        1,279    0     --                    compact_route.rst
 compact-route-4 eceb7c8 sign-off       +73.2     0       +4.0      1,060    0     17,389                compact_route.rst
 compact-tree-1  512c6a5 slack (13)     +49.5     0       +9.3      944      --    --                    compact_tree.rst
+signoff-2.0     512c6a5 sign-off (14)  +49.5     0       +9.3      944      0     17,309                signoff_2_0.rst
 =============== ======= ============== ========= ======= ========= ======== ===== ===================== =================
 
 ``signoff run --release`` on the route-8 layout, alone and after the
@@ -79,6 +80,11 @@ and crossings failed (compact_place.rst).
 (13) compact-route-4's placement with the leaf slew aim of 512c6a5, judged
 by the project's clock check and by the sign-off groups slack and electrical
 alone (compact_tree.rst).
+
+(14) one complete ``make signoff`` on a clean clone: releases 1.0 and 1.1
+rebuilt and signed off with the figures of route-8 and release-1.1, and the
+compact derivative with the tree of compact-tree-1, every own check passing
+on the three layouts; the row gives the compact level.
 
 Compact-route-4 is one sign-off run of the compact configuration, SIGNOFF
 PASS, on the layout that make built from the files of eceb7c8 in a build

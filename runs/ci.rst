@@ -52,3 +52,8 @@ run shared the machine, at a load of up to 29 on 15 cores. The function
 groups of the release 1.1 copy again set the wall time (1,086 s), then those
 of release 1.0 (790 s) and the early sign-off runs (623 s for release 1.0,
 608 s for the compact derivative, after their flows of 219 s and 234 s).
+
+A fifth run, on a fresh clone of commit c8becb9, which adds ``make
+release-run`` and documents, took 20.5 min (1,227 s), 18 of 18 steps
+passing, beside the release 1.1 sign-off run of that ``make signoff``. The
+function groups of the release 1.1 copy set the wall time (1,227 s).

@@ -91,3 +91,8 @@ not tried yet.
 drawn by ``make compact-picture-routed``: the abutting banks along the north
 and south edges, the register-file column on the west edge, the dirty FIFO
 upright east of the banks, and the clock nets by layer.
+
+Compact-route-4 is no longer the compact layout: the tree of trial
+compact-tree-1, on the same placement, replaced it (run record Clock tree of
+the compact derivative), and run signoff-2.0 signed off that layout (run
+record Sign-off of the three levels).
