@@ -148,7 +148,7 @@ specification's Compact derivative section.
      - minor
      - The latest sink of release 1.0 (344.8 ps) has about 70 ps of wire, so a 9% shrink returns only 6 to 10 ps.
      - Aim at 340 ps, 10 ps under the 350 ps limit, and judge the tree on the routed layout.
-     - make compact-clock-check (insertion at SS, every core_clk sink). With release 1.0's tree settings the aim was missed at 346.3 ps (run compact-route-4, run record Routed layouts of the compact derivative); with the leaves aimed at 50 ps, one cell level fewer, the latest sink came at 332.8 ps in trial compact-tree-1 (run record Clock tree of the compact derivative), and the complete sign-off run of the three levels gives the released figure (run record Sign-off of the three levels); the compact skew schedule.
+     - make compact-clock-check (insertion at SS, every core_clk sink). With release 1.0's tree settings the aim was missed at 346.3 ps (run compact-route-4, run record Routed layouts of the compact derivative); with the leaves aimed at 50 ps, one cell level fewer, the latest sink came at 332.8 ps in trial compact-tree-1 (run record Clock tree of the compact derivative), and its sign-off run in run signoff-2.0 passed (run record Sign-off of the three levels); the compact skew schedule.
    * - DR-21
      - minor
      - The outline rounded another way gives 63,109 or 63,121 um2, over the goal, and 65% holds under the goal only for up to 13,322.7 um2 of synthesized cells.

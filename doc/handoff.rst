@@ -295,10 +295,10 @@ tables of the compact layout, ``doc/skew_schedule_2_0.rst`` and
 with the same names.
 
 The views below were built by ``make handoff-compact`` from the compact
-layout of run signoff-2.0 (DEF 9f746528e4f44297), a complete ``make
-signoff`` on a clean clone of commit 512c6a5, and from its compact sign-off
-run, which gave SIGNOFF PASS. That run is not the release run of the compact
-level, which ``make release-run`` makes after it, so these views are a
+layout of run signoff-2.0 (DEF 9f746528e4f44297), a ``make signoff`` on a
+clean clone of commit 512c6a5 that failed at its release 1.1 part, and from
+its compact sign-off run, which gave SIGNOFF PASS. That run is not the
+release run of the compact level, which ``make release-run`` makes after it, so these views are a
 trial of the release 2.0 hand-off. Its manifest begins::
 
   commit           512c6a5e6d1a59ad7432881d9a65609e370c433c

@@ -193,9 +193,10 @@ arrivals and feed points. What changes at the boundary:
   stand on these points.
 
 The figures below come from the compact layout of run signoff-2.0, a
-complete ``make signoff`` on a clean clone of commit 512c6a5, and its
-sign-off run, written by ``make compact-integration-figures``. That run is
-not yet the release run of the compact level.
+``make signoff`` on a clean clone of commit 512c6a5, and its compact
+sign-off run, which passed, written by ``make compact-integration-figures``.
+That run failed at its release 1.1 part, and it is not the release run of
+the compact level.
 
 .. include:: integration_figures_2_0.rst
    :start-after: .. part status

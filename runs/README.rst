@@ -81,10 +81,11 @@ and crossings failed (compact_place.rst).
 by the project's clock check and by the sign-off groups slack and electrical
 alone (compact_tree.rst).
 
-(14) one complete ``make signoff`` on a clean clone: releases 1.0 and 1.1
-rebuilt and signed off with the figures of route-8 and release-1.1, and the
-compact derivative with the tree of compact-tree-1, every own check passing
-on the three layouts; the row gives the compact level.
+(14) ``make signoff`` on a clean clone: release 1.0 rebuilt and signed off
+with route-8's figures, the compact derivative with the tree of
+compact-tree-1 signed off, every own check passing on the three layouts; the
+release 1.1 sign-off run was killed out of memory beside a CI run, so the
+run failed as a whole. The row gives the compact level.
 
 Compact-route-4 is one sign-off run of the compact configuration, SIGNOFF
 PASS, on the layout that make built from the files of eceb7c8 in a build

@@ -25,19 +25,19 @@ cfm_top_compact,bench_drain_cycles_per_record,1.826
 cfm_top_compact,bench_live_latency_cycles,6
 cfm_top_compact,bench_traffic_end_ns,8130.7
 cfm_top_compact,bench_traffic_start_ns,219.7
-cfm_top_compact,cell_area_um2,17388.8
+cfm_top_compact,cell_area_um2,17308.7
 cfm_top_compact,core_area_um2,61995.7
 cfm_top_compact,die_area_um2,63085.2
 cfm_top_compact,excepted_endpoints,700
 cfm_top_compact,exceptions,19
-cfm_top_compact,hold_slack_ns,0.004012
+cfm_top_compact,hold_slack_ns,0.009343
 cfm_top_compact,max_delays_ns,0.941
 cfm_top_compact,period_ns,0.941
-cfm_top_compact,power_mw,161.839
-cfm_top_compact,setup_slack_ns,0.0732
+cfm_top_compact,power_mw,161.163
+cfm_top_compact,setup_slack_ns,0.04949
 cfm_top_compact,synth_cells,107135
 cfm_top_compact,timed_endpoints,87930
-cfm_top_compact,wire_length_um,1.33126e+06
+cfm_top_compact,wire_length_um,1.33336e+06
 cfm_top_eco1,bench_accept_per_cycle,1
 cfm_top_eco1,bench_close_cycles,16
 cfm_top_eco1,bench_cycles,9228
